@@ -1,0 +1,181 @@
+Uraninite-IMM design review
+===========================
+
+The plan was reviewed before design work, from the implementation specification
+and the plan alone, by reviewers who had no part in writing it. They worked
+concrete cases through it step by step and recomputed its budgets, and reported
+only faults they could show. Findings R1 to R14 came from that review. A second
+reading of the corrected plan, again on paper, found cases S1 to S5. Every fix
+below is in the design plan and the interface specification. Later changes to
+the architecture get the same review.
+
+Runs named ``test=...`` are testbench runs. The others are runs of the flow.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 32 22
+
+   * - case
+     - failing case
+     - severity
+     - fix or reason for none
+     - covered by
+   * - R1
+     - The sign-change flag at cycle 43 + k compares with the sign of P read at
+       cycle 3 + k, but by then the Q FIFO is full, the old state has moved on
+       and the edge sign is overwritten, so termination could not be built.
+     - high
+     - Each lane keeps its read sign in a 40-stage flop delay (64 x 40 flops,
+       about 2,600 more instances).
+     - ``test=basic``, ``test=termination`` (sign changes in the last
+       iteration)
+   * - R2
+     - P_new of position 35 is formed at cycle 78, after the phase-2 bank has
+       taken the next layer's state at the end of cycle 77, so 384 edges an
+       iteration would use the wrong R.
+     - high
+     - R_new is selected and registered in cycle 42 + k, so the bank is read in
+       cycles 42 to 77, within its window.
+     - ``test=basic`` (bit-exact against the reference model)
+   * - R3
+     - A cycles-per-iteration figure averaged over a whole run counts the gaps
+       between passes. A pass of 3 iterations gives about 282 cycles without
+       any stall, and 32 lanes could never meet 216.
+     - medium
+     - The figure counts only iterations of one pass, the pass gap is a figure
+       of its own, and the goal scales by LANES / 64.
+     - ``test=workload`` (cycles per iteration, pass gap, lane count)
+   * - R4
+     - Every LLR beat writes all three single-port capture buffers. With the
+       sampling interval equal to the main decoder's latency, every decision
+       word of one sample meets a beat of the next, so each sample is dropped
+       after its first pass and nothing is binned.
+     - high
+     - No sample is captured while another waits for its decisions, so beats
+       and decision words never meet.
+     - ``test=slots`` (sampling interval equal to the decision latency)
+   * - R5
+     - The termination rule needs an iteration without sign changes, so an
+       input with one wrong bit that iteration 1 corrects converges at 2, and
+       with MAX_ITER = 1 it is a failure.
+     - medium
+     - None. It is the main decoder's own rule and the monitor bins what that
+       decoder does. The plan states the rule and its effect.
+     - ``test=termination`` (one-error input binned at 2, failure at
+       MAX_ITER = 1)
+   * - R6
+     - Samples were paired with decisions by codeword count, which restarts at
+       a core reset while the main decoder runs on, so every sample met another
+       codeword's decisions and counted as a miscorrection.
+     - high
+     - Both taps carry an 8-bit tag with the start marker, and a sample pairs
+       only with the decision codeword of its own tag.
+     - ``test=core_reset`` (reset released at several beats, miscorrections
+       checked)
+   * - R7
+     - If a sample's decision codeword has an early start marker, the decoder
+       waits at read-out forever and drops every later sample until a core
+       reset.
+     - high
+     - The sample is dropped, counted and its slot freed when its decision
+       codeword is malformed or a later tag starts first.
+     - ``test=tap_errors`` (each decision-tap error, then a good sample that
+       must be binned)
+   * - R8
+     - A reset asserting between clock edges into synchronous-reset flops
+       resets part of a histogram write stage, and the write lands in the wrong
+       word. Flops behind a closed clock gate never see the reset.
+     - medium
+     - The internal resets assert and release on clock edges, every clock gate
+       enable includes the reset, and the AXI side reads the core's reset from
+       a core_clk flop.
+     - ``test=core_reset``, ``test=axi_reset``, four-state reset simulation
+   * - R9
+     - The two clocks enter on their own ports with no synchronizers between
+       them, so a crossings check without a related-clocks entry fails every
+       bit between the domains.
+     - medium
+     - The project's sign-off configuration declares core_clk and axi_clk as
+       related clocks.
+     - first full sign-off run (crossings)
+   * - R10
+     - The cell ceiling of 100,000 lets through a netlist twice the estimate,
+       so a memory wrapper synthesized into flops would pass.
+     - medium
+     - None to the ceiling, because synthesis settings alone move the count by
+       half. The floorplan check counts the 24 macros, and synthesis reports
+       cells by unit.
+     - floorplan check
+   * - R11
+     - The Q FIFO and the sign macros together need 119 to 130 um of row in a
+       116 um decoder column.
+     - medium
+     - The sign pair moves to the north-west, since every sign word serves all
+       lanes, and the Q FIFO row holds its seven macros in about 102 um.
+     - floorplan check (overlap, channels, orientation)
+   * - R12
+     - About 1,200 wires cross the middle of the rotator band, against about
+       809 usable tracks in the planned 18.4 um.
+     - high
+     - The band height is derived from the wire count, about 27 um on M2, M4
+       and M6, with long wrap wires allowed on M6 over the posterior row.
+     - first global route (congestion map)
+   * - R13
+     - The kit's macro Liberty carries 2.7 mW a clock pin, and sign-off adds
+       the specified macro power on top, up to 183 mW against the 70 mW
+       specified.
+     - high
+     - The IR and power analysis reads build-time copies of the macro Liberty
+       without power tables.
+     - first full sign-off run (power report with macros at 70 mW, IR)
+   * - R14
+     - Full-width M9 pin straps put supply pins in the east strip that the
+       outline change removes, which shows as a pin difference on kept edges.
+     - medium
+     - The M9 pin straps stay in the west 90% of the width, and M8 feeds the
+       east strip.
+     - outline change pin comparison (supply pins included)
+   * - S1
+     - A pass could start before its decisions were in. If the decision
+       codeword then proves malformed, the slot is freed but the decoder keeps
+       waiting, and the next sample's decisions end the wait and count a false
+       miscorrection.
+     - high
+     - Passes start only when the 72 LLR beats and the 72 decision beats are
+       both complete, the slot is held until the last pass ends, and a later
+       extra beat is only a tap error.
+     - ``test=tap_errors`` (malformed decisions, extra beats)
+   * - S2
+     - After a main-decoder restart, a sample waiting for tag 5 sees tags 0 to
+       4, which are not later, and pairs with the new codeword of tag 5.
+       A test waiting on a high tag such as 200 would miss this.
+     - high
+     - A waiting sample is also dropped when an LLR start marker carries a tag
+       other than the previous one plus one.
+     - ``test=tap_errors`` (tag restart with a low tag waiting)
+   * - S3
+     - An AXI reset disables the monitor, but the slots are emptied only by a
+       core reset, so old samples enter the new histograms after re-enable.
+     - medium
+     - A disable discards any capture in progress and empties both slots once
+       the running pass is binned. After an enable, capture starts at a new
+       LLR start marker.
+     - ``test=axi_reset`` (disable and re-enable)
+   * - S4
+     - Each clock pin has its own chip-level branch. With 10 ps of hold
+       uncertainty, 25 ps of pin skew breaks hold on a zero-slack path between
+       the domains, and the block's timing model does not show those paths.
+     - medium
+     - The pin skew is limited to 20 ps, added to the setup and hold uncertainty
+       of every path between the clocks in both directions, and stated as a
+       chip-level check in the integration requirements.
+     - first full sign-off run (timing between the clocks)
+   * - S5
+     - A clear takes 256 cycles and a trajectory update comes every 216, so
+       they always meet. An update that read 1000 before the clear wrote 0
+       writes back 1001.
+     - medium
+     - Each read-modify-write is indivisible and the clear waits for it. An
+       update counts before or after the clear, and never restores an old
+       value.
+     - ``test=clear`` (clear during updates)

@@ -1,0 +1,769 @@
+Uraninite-IMM design plan
+=========================
+
+Uraninite-IMM watches the main LDPC decoder of one read channel of a hard-disk
+SoC. It takes one codeword in N from the decoder's input, keeps it together
+with the decoder's own decisions for that codeword, and decodes it again at up
+to eight stress settings. Every pass is binned by the number of iterations it
+needed and by how the count of unsatisfied checks fell from one iteration to the
+next. Firmware reads the bins over AXI4-Lite and extrapolates the sector failure
+rate from them. The SoC carries two of these blocks, one per actuator.
+
+The block is flat, in ASAP7, with 24 SRAM macros and about 50,000 standard cells
+once placed. It runs at 1.0 GHz at the SS corner (0.63 V, 100 C), with hold also
+checked at FF. What is visible at the ports and registers is specified in the
+interface specification. This document explains how the design works inside.
+
+.. note::
+
+   Cell counts and cell areas in this document are estimates until the first
+   synthesis, and a later run will put the measured numbers in. Macro timing
+   comes from typical-only Liberty views, so every figure that rests on it is an
+   estimate as well.
+
+The code
+--------
+
+The channel's code is quasi-cyclic with 64 x 64 circulants. It has 6 block rows
+(layers) and 72 block columns, so a codeword has n = 4,608 bits and there are 384
+checks. Every block column has weight 3, that is, it appears in exactly three of
+the six layers, and every layer holds 36 circulants, 216 in all. A circulant with
+shift s (0 to 63) puts the 1 of its row r in bit (r + s) mod 64 of its block
+column.
+
+Each layer l has its own order of circulants. Position k (0 to 35) of layer l
+holds block column order[l][k]. The flat index idx = 36l + k (0 to 215) is also
+the cycle, within an iteration, in which that circulant's posterior is read. We
+define the base matrix ourselves and treat it as the main decoder's. A generator
+script with a fixed seed chooses the layers of every column, the shifts and the
+order inside each layer, and writes the result both as the SystemVerilog package
+``imm_code_pkg`` (plain case tables for ``circulant_column``,
+``circulant_delta`` and ``column_init_shift``) and as data for the reference
+model. A test checks two properties of its output, and fails on a table that
+breaks either:
+
+* No 4-cycles. For any two columns c1 and c2 that share two layers la and lb,
+  s[la][c1] - s[la][c2] + s[lb][c2] - s[lb][c1] is not 0 mod 64.
+* The 47-cycle rule. If a column is read at times t1 < t2 < t3 in an
+  iteration, then t2 - t1, t3 - t2 and t1 + 216 - t3 are all at least 47.
+
+The rule comes from the posterior pipeline. A posterior read at cycle t is
+written back at t + 44 (see the pipeline below), and the posterior memory has no
+bypass from its write port to its read port, so the next read of that column
+must come at t + 45 or later to see the new value. The implementation
+specification allows a write-back up to 46 cycles after the read (the 36-cycle
+layer plus 10), and we keep the code valid for that whole allowance: with 47
+cycles between reads, any pipeline up to 46 cycles deep still writes back before
+the next read. Our pipeline leaves 2 cycles of that margin unused. Because every
+read then sees the previous write of its column, the hardware gives exactly the
+result of the sequential layered schedule, which the reference model follows.
+
+Units
+-----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 16 10 58
+
+   * - unit
+     - module
+     - clock
+     - what it does
+   * - capture and stress
+     - ``imm_capture``
+     - core_clk
+     - Frames both taps, picks the samples, captures the LLRs and the decisions
+       of the same tag into one of two slots, and scales and clips each pass's
+       LLRs.
+   * - decoder
+     - ``imm_decoder``
+     - core_clk
+     - Posterior memory, rotator, 64 lanes, Q FIFO, edge signs, check state,
+       schedule and pass control.
+   * - syndrome check
+     - ``imm_syndrome``
+     - core_clk
+     - Row parities, the unsatisfied count of every iteration, termination and
+       the miscorrection compare.
+   * - histograms
+     - ``imm_histogram``
+     - core_clk
+     - Iteration and trajectory histograms with saturating read-modify-write,
+       clear, the firmware access port and ``MISCORRECTIONS``.
+   * - registers
+     - ``imm_regs``
+     - axi_clk
+     - AXI4-Lite slave, settings, and access to the counters, status and
+       histograms.
+
+The top module ``imm`` also holds the two reset synchronizers. Every macro, clock
+gate and synchronizer sits behind a wrapper of our own. The sizing parameter is
+``LANES`` of ``imm_decoder``. 64 lanes are built and tested. At 32 lanes a
+circulant would take two cycles and an iteration 432, with the same macros.
+
+Decoder
+-------
+
+Posterior storage and the rotator
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The rotator computes out[r] = in[(r + d) mod 64] for r = 0 to 63 and a 6-bit
+amount d. The posterior word of column c is stored in the alignment of the
+circulant that last wrote it. With alignment a, lane j holds codeword bit
+64c + (j + a) mod 64. So a single rotator on the read side serves every use:
+
+* Pass start writes each column c with d = ``column_init_shift(c)``, the shift
+  of the column's last use in an iteration.
+* A phase-1 read of circulant idx rotates by ``circulant_delta(idx)``, the
+  difference between its shift and the shift of the column's previous use
+  (cyclic, so the first use in an iteration refers to the last). Lane r then
+  holds the bit that check row r of the layer uses, and the word is written
+  back without rotation, now in the alignment of this circulant.
+* Read-out rotates by (64 - ``column_init_shift(c)``) mod 64 back to natural
+  order.
+
+A mux at the rotator's input picks the stressed LLRs (pass start) or the
+posterior read data (iterations and read-out).
+
+Pipeline
+~~~~~~~~
+
+The table follows position k of one layer. Cycle numbers count from the cycle in
+which the posterior read address of position 0 is at the macros.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 88
+
+   * - cycle
+     - step
+   * - k
+     - Posterior read address of column order[l][k] at the macros.
+   * - 1 + k
+     - Read data registered beside the macros.
+   * - 2 + k, 3 + k
+     - Rotator, three mux levels a stage, registered. In cycle 3 + k, R_old is
+       formed from the old-state bank and the edge sign of the previous
+       iteration, and registered. The sign of the rotated P enters the
+       read-sign delay, and its hard decision enters the row parity.
+   * - 4 + k
+     - Q = sat7(P - R_old) registered.
+   * - 5 + k
+     - Q written to the Q FIFO and its sign to the edge-sign memory. The running
+       two-minimum of every lane is updated in this one cycle.
+   * - 40
+     - Position 35 enters the two-minimum, and the running state is final.
+   * - 41
+     - The final state moves to the phase-2 bank. Q FIFO read of position 0.
+   * - 42 + k
+     - Q from the FIFO registered. R_new selected from the phase-2 bank and
+       registered.
+   * - 43 + k
+     - P_new = sat8(Q + R_new) registered. The sign-change flag compares it with
+       the read sign, 40 cycles after it entered the delay.
+   * - 44 + k
+     - Posterior write of column order[l][k].
+
+Phase 1 of layer l + 1 overlaps phase 2 of layer l, so each lane holds four
+19-bit check states:
+
+* the old state of the layer in phase 1, for R_old (cycles 3 to 38),
+* the running state, updated in cycles 5 to 40,
+* the final state of the layer in phase 2, for R_new, loaded at the end of
+  cycle 41 and read in cycles 42 to 77, which is exactly its window because it
+  takes the next layer's state at the end of cycle 77,
+* the next layer's old state, read ahead from the check-state memory and moved
+  into the old bank at the end of cycle 38.
+
+The final state of every layer is also written to the check-state memory, for
+R_old in the next iteration. R_new is selected and registered in cycle 42 + k.
+Selecting it one cycle later, beside the adder, would give position 35 the next
+layer's state.
+
+The sign of each P as read must be kept until its write-back, 40 cycles later.
+The Q FIFO is full at 7 bits a lane, the old bank has moved on by phase 2 and
+the edge sign is overwritten at cycle 5 + k. So every lane keeps its read sign in
+a 40-stage flop delay, 2,560 flops in all.
+
+An iteration is 216 cycles, one circulant a cycle, and the reads of iteration
+i + 1 follow those of iteration i with no gap. Deeper pipelining would need
+layer stalls, so every stage above is sized to close in one cycle, the lane's
+two-minimum update included.
+
+Pass phases
+~~~~~~~~~~~
+
+A pass has three phases. Initialization reads the 72 beats of the sample through
+the stress logic, rotates each column to its initial alignment and writes it to
+the posterior memory (72 cycles without stalls). Iterations follow, 216 cycles
+each. Read-out runs only for a converged pass. It reads the 72 columns, rotates
+them back to natural order and compares their hard decisions with the main
+decoder's decisions (72 cycles without stalls).
+
+Termination and the unsatisfied count
+-------------------------------------
+
+For each layer we take the parity of every row on the hard decisions of the 36 P
+values as read (after rotation) in phase 1, and at write-back we flag every
+P_new whose hard decision differs from that of the P read for the same edge.
+Iteration i converges when all 384 row parities of iteration i are even and no
+write-back of iteration i changed a sign. The hard decisions then form a
+codeword. The unsatisfied count u of iteration i is the number of odd row
+parities in it (0 to 384).
+
+The decision depends on the last write-back of layer 5, which lands one cycle
+before the first write-back of iteration i + 1, so it gates that write. The
+reads already made for iteration i + 1 are dropped, and that iteration is
+neither binned nor used. If iteration MAX_ITER does not converge, the pass is a
+failure and has no read-out.
+
+This is the main decoder's own rule, so the monitor bins what that decoder
+would do. Note its effect: a pass whose state becomes a codeword during
+iteration i, with sign changes in that iteration, converges only at i + 1. For
+example, an input with one wrong hard decision that iteration 1 corrects has
+u = 3 in iteration 1 (the three checks of the wrong bit) and converges after 2
+iterations. It adds 1 to iteration bin 2 and to trajectory bins 2 (iteration 1)
+and 0 (iteration 2). With MAX_ITER = 1 the same input is a failure.
+
+A converged pass is compared with the main decoder's decisions during read-out,
+and any bit that differs makes it a miscorrection.
+
+Numbers and rounding
+--------------------
+
+The reference model and the RTL follow these rules bit for bit. All values are
+two's complement.
+
+* An LLR is 6 bits (-32 to 31). A positive LLR means bit 0, and the hard
+  decision of any value v is (v < 0).
+* A setting has a scale of 0 to 15 in eighths and a clip of 0 to 31.
+  stress(llr) = clamp((llr x scale) >>> 3, -clip, +clip), where >>> is an
+  arithmetic shift (floor). The result fits 6 bits. For example, llr = -5 with
+  scale 12 gives -60 >>> 3 = -8, and clip 6 makes it -6.
+* The initial P is stress(llr) sign-extended to 8 bits.
+* Q = sat7(P - R_old), saturated to -63 to +63, so \|Q\| fits 6 bits.
+* A check state is 19 bits: min1 (6), min2 (6), minpos (6, the position 0 to
+  35) and sign (1, the XOR of sign(Q) over the layer, where sign(Q) = Q < 0).
+* The running update at position k, with m = \|Q\| and sq = sign(Q), starts at
+  position 0 from min1 = min2 = 63, minpos = 0 and sign = 0. If m < min1, then
+  min2 = min1, min1 = m and minpos = k. Otherwise, if m < min2, then min2 = m.
+  In both cases sign ^= sq. The compares are strict, so a tie keeps the earlier
+  position.
+* Normalization is scaled(m) = m - (m >> 2), which is 0.75 m rounded up (5
+  gives 4, 63 gives 48).
+* R of edge k from a state S and that edge's Q sign sq has magnitude
+  scaled(S.min2) if k = S.minpos and scaled(S.min1) otherwise, and is negative
+  when S.sign ^ sq = 1.
+* R_old uses the layer's state and the edge's Q sign from the previous iteration
+  of the same pass. In iteration 1, R_old = 0.
+* P_new = sat8(Q + R_new), saturated to -127 to +127.
+* The schedule is layered, in order of idx. Each layer runs phase 1 over its 36
+  positions (read P, form Q, update the state) and then phase 2 (P_new for the
+  36 positions).
+* The row parity of layer l, lane r, is the XOR of the hard decisions of the 36
+  P values as read in phase 1. A sign change is hard(P_new) differing from
+  hard(P as read) on the same edge.
+* The trajectory bin of u is 0 for u = 0 and min(7, floor(log2 u) + 1)
+  otherwise.
+* ``MAX_ITER`` is 5 bits, and 0 acts as 1.
+* A miscorrection is a converged pass whose final hard decisions, in natural
+  order, differ in any bit from the main decoder's decision codeword of the
+  sample.
+
+Memories
+--------
+
+Every macro sits behind one of our wrappers (``imm_sram_256x128``,
+``imm_sram_64x256``, ``imm_sram_256x32``, ``imm_rf_128x64``, ``imm_rf_64x64``)
+with the kit macro inside as ``u_mem``. Read data appears after the clock edge
+that takes the address. For simulation we use our own models of the kit macros,
+with the LEF's exact pins, because the shipped regfile models have the wrong
+ports and several fakeram7 models are empty.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 32 22 12 34
+
+   * - instances
+     - macro
+     - words x bits
+     - contents
+   * - ``u_capture.u_llr_buf_0`` to ``_2``
+     - fakeram_256x128 (single port)
+     - 256 x 128
+     - two slots of 72 LLR beats and 36 decision words
+   * - ``u_decoder.u_post_0`` to ``_7``
+     - fakeregfile_128x64 (two port)
+     - 128 x 64
+     - P of 72 columns, 8 lanes of 8 bits in each
+   * - ``u_decoder.u_qfifo_0`` to ``_6``
+     - fakeregfile_64x64 (two port)
+     - 64 x 64
+     - Q FIFO, 64 lanes of 7 bits
+   * - ``u_decoder.u_sign_0``, ``_1``
+     - fakeregfile_128x64 (two port)
+     - 128 x 64
+     - sign of Q on every edge, layers 0 to 2 and 3 to 5
+   * - ``u_decoder.u_check_state``
+     - fakeram7_64x256 (single port)
+     - 64 x 256
+     - check state, 5 words a layer
+   * - ``u_histogram.u_iter_hist``
+     - fakeram7_256x32 (single port)
+     - 256 x 32
+     - iteration histogram
+   * - ``u_histogram.u_traj_hist_0``, ``_1``
+     - fakeram_256x128 (single port)
+     - 256 x 128
+     - trajectory histogram, four 32-bit bins a word in each
+
+Word layouts
+~~~~~~~~~~~~
+
+Capture buffers
+   Slot s starts at address 128s. LLR beat b is at address 128s + b in all three
+   macros, and macro m holds ``llr_data[128m+127:128m]``. Decision word w (0 to
+   35) holds beat 2w in bits 63:0 and beat 2w + 1 in bits 127:64. It is written
+   to macro w mod 3 at address 128s + 72 + (w div 3), so each macro holds 12
+   decision words of a slot, at 128s + 72 to 128s + 83. Addresses 128s + 84 to
+   128s + 127 are unused.
+
+Posterior memory
+   Address c (0 to 71) holds block column c in its current alignment. Macro m
+   holds lanes 8m to 8m + 7, lane 8m + i in bits 8i+7:8i. Addresses 72 to 127
+   are unused.
+
+Q FIFO
+   The seven macros form one 448-bit word, macro m holding bits 64m+63:64m, and
+   lane j's Q is in bits 7j+6:7j (so some lanes span two macros). Words are
+   written in order at a 6-bit pointer that starts at 0 with each pass, and
+   read 36 positions behind it.
+
+Edge signs
+   Circulant idx 0 to 107 is at address idx of ``u_sign_0``, and idx 108 to 215
+   at address idx - 108 of ``u_sign_1``. Bit j is sign(Q) of lane j (1 for
+   negative). Addresses 108 to 127 are unused.
+
+Check state
+   Layer l uses addresses 5l to 5l + 4. Its 1,280-bit state word holds lane j
+   in bits 19j+18:19j, with address 5l + w holding bits 256w+255:256w. Within a
+   lane, min1 is in bits 5:0, min2 in 11:6, minpos in 17:12 and sign in 18.
+   Bits 1,216 to 1,279 and addresses 30 to 63 are unused.
+
+Iteration histogram
+   Word setting x 32 + bin, one 32-bit bin a word.
+
+Trajectory histogram
+   Word setting x 32 + (i - 1) for iteration i. Log bins 0 to 3 are in
+   ``u_traj_hist_0`` and bins 4 to 7 in ``u_traj_hist_1``, bin b in bits
+   32(b mod 4)+31:32(b mod 4). Word index 31 of each setting is never written.
+
+A histogram update is a read-modify-write of one word of one macro, and cannot
+be divided. A clear writes 0 to one address of all three histogram macros per
+cycle, 256 cycles in all, and waits for an update in progress. The firmware
+address of every bin is given in the interface specification, section
+Histograms.
+
+Passes, samples and stalls
+--------------------------
+
+Sampling
+~~~~~~~~
+
+Both taps are framed as the interface specification describes. While the
+monitor is enabled, every LLR codeword start is counted. The first start after
+an enable or a core reset is due, and after that every N-th start is due, where
+N is ``SAMPLE_INTERVAL`` as read at the last due start. With N = 3 the starts 0,
+3, 6 and so on are due.
+
+A due codeword is captured into a free slot (slot 0 if both are free) only if no
+earlier sample still waits for its decisions. Otherwise it is dropped and
+counted in ``DROPS``. This keeps LLR beats and decision words from ever meeting
+in the single-port capture buffers. The slot is taken from the codeword's
+``sof`` on.
+
+Pairing
+~~~~~~~
+
+A captured sample waits for the decision codeword with the same tag whose
+``sof`` comes in a later cycle than its 72nd LLR beat. Decision beats are
+written two to a word, one macro at a time. The sample is ready when that
+decision codeword is complete, and only then do its passes start. ``SAMPLES``
+counts ready samples.
+
+A sample is dropped (``DROPS`` + 1, slot freed) when
+
+* its LLR codeword is malformed (a ``sof`` before its 72nd beat),
+* its decision codeword is malformed,
+* a decision codeword whose tag is 1 to 127 ahead of the sample's, modulo 256,
+  starts before the sample's own, or
+* an LLR ``sof`` arrives, while the sample waits for or receives its decisions,
+  whose tag is not the previous LLR ``sof`` tag plus one modulo 256. This shows
+  that the main decoder restarted. The first LLR ``sof`` after an enable or a
+  core reset has no previous tag.
+
+A decision codeword with an earlier tag (128 to 255 ahead) is ignored. Extra
+beats after a complete codeword are a tap error only, and the sample stays.
+When one ``sof`` both drops a waiting sample and is due, the drop comes first,
+so the new codeword is captured into the freed slot.
+
+Passes
+~~~~~~
+
+Passes run on the oldest ready sample, one for each setting enabled in
+``SETTING_ENABLE``, in ascending order of setting. The sample copies
+``SETTING_ENABLE`` when its first pass starts, and every pass copies the scale,
+clip and ``MAX_ITER`` of its setting when it starts. A sample with no enabled
+setting is freed at once. A slot is held until the last pass of its sample ends.
+
+A pass's results go to the histograms as it runs. Every iteration that ran to
+its end adds one trajectory event, and the end of the pass adds one event to the
+iteration histogram (and to ``MISCORRECTIONS`` for a miscorrection). The
+histogram unit has no back-pressure. It queues up to four events and must never
+lose one.
+
+Stalls
+~~~~~~
+
+The capture buffers are single-port and a tap write always wins. A decoder read
+of the buffers (initialization or read-out) waits for it, so a busy tap can only
+stretch those two phases. An iteration never stalls.
+
+The workload run measures cycles per iteration as the mean number of cycles from
+the first posterior read of one iteration to the first of the next in the same
+pass, which must stay at 216 at 64 lanes. The core counts it in ``ITER_CYCLES``
+and ``ITER_PAIRS``. The gap between passes is measured as a figure of its own.
+As an example of the load, a pass that converges after 5 iterations takes about
+72 + 5 x 216 + 44 + 72 cycles, about 1,270, so eight settings take about 10,000
+cycles a sample. With one codeword every 72 cycles and N = 16, a sample is due
+every 1,152 cycles, and most would be dropped. Firmware sets N to suit the
+settings it enables.
+
+Disable
+~~~~~~~
+
+Clearing ``CTRL.ENABLE`` (or an AXI reset) discards at once any sample that is
+not yet ready, without counting a drop. The running pass finishes and is binned,
+then both slots are emptied and no further pass starts. After the next enable,
+capture starts only at a new LLR ``sof``. If the monitor is enabled again before
+the running pass ends, both taps stay ignored until the slots are emptied.
+
+Clocks and resets
+-----------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 20 20 40
+
+   * - clock
+     - period
+     - setup / hold uncertainty
+     - notes
+   * - core_clk
+     - 1.0 ns
+     - 30 ps / 10 ps
+     - decoder, capture, syndrome, histograms
+   * - axi_clk
+     - 2.0 ns
+     - 60 ps / 10 ps
+     - registers and AXI4-Lite ports
+   * - both in shift
+     - 10.0 ns
+     - 60 ps / 10 ps
+     - scan shift
+
+``axi_clk`` comes from the same source as ``core_clk``, with its rising edges on
+every other ``core_clk`` rising edge at the pins. Paths between the two are timed
+as related clocks, with no synchronizers, and have 1 ns from edge to edge. The
+chip may skew the two pins by up to 20 ps, so these paths carry the capturing
+clock's uncertainty plus 20 ps for setup, and 30 ps for hold. The two clock trees
+must match their insertion delays within 30 ps. The register file lives on
+``axi_clk`` and the core reads its settings directly. Core-side counters and
+status are read directly too, and histogram accesses use a request and
+acknowledge handshake with the histogram unit.
+
+Each domain has an active-low reset port (``core_rst_n``, ``axi_rst_n``) with a
+two-stage synchronizer on its own clock, so the internal reset both asserts and
+releases on a clock edge. Every other flop takes it as a synchronous reset,
+because the ASAP7 scan flops have no asynchronous reset, and it is timed like any
+other signal. Every clock gate's enable includes the reset, so gated flops are
+reset too. The AXI side learns that the core is in reset from a ``core_clk``
+flop.
+
+A core reset alone aborts the running pass without binning it, empties both
+slots, restarts the sampling count and clears the six counters, the status and
+``IRQ_STATUS``. Histogram contents are kept, and a clear in progress stops. While
+the core is in reset, AXI accesses to core-side addresses complete with SLVERR,
+and the AXI-side registers keep their values, so the monitor runs again as soon
+as the core reset ends.
+
+An AXI reset alone returns the registers to their reset values, which disables
+the monitor and masks the interrupt. The core then finishes the running pass,
+bins it, empties both slots and starts nothing new until firmware enables it.
+Core-side counters, status and histograms are kept. Neither port accepts a
+transfer while the logic behind it is in reset. The exact cycles are given in
+the interface specification, section Resets.
+
+Modes and scan
+--------------
+
+The modes are ``func`` and ``shift``. Scan is full: every flop except the
+synchronizer flops is a scan flop, in 8 chains (``scan_in[7:0]`` to
+``scan_out[7:0]``) balanced within 5%. The chains are stitched in layout, and the
+RTL drives ``scan_out`` with 0. A chain changes clock domain at most once, through
+a lockup latch. Clock gates are ICG cells (``ICGx1_ASAP7_75t_L``) behind the
+``imm_clock_gate`` wrapper, with their test enable on ``scan_en``. ``scan_mode``
+holds both synchronized resets inactive, and is held at 1 in shift and at 0 in
+func. In shift both clocks run at 100 MHz and every scan port has 3.0 ns outside
+the block.
+
+Floorplan
+---------
+
+Size
+~~~~
+
+The macro area follows from the LEF sizes.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 22 16 10 16
+
+   * - macro
+     - size (um)
+     - area (um2)
+     - count
+     - total (um2)
+   * - fakeram_256x128
+     - 16.72 x 84.0
+     - 1,404.5
+     - 5
+     - 7,022.4
+   * - fakeregfile_128x64
+     - 8.36 x 33.6
+     - 280.9
+     - 10
+     - 2,809.0
+   * - fakeregfile_64x64
+     - 8.36 x 28.0
+     - 234.1
+     - 7
+     - 1,638.6
+   * - fakeram7_64x256
+     - 33.25 x 46.8
+     - 1,556.1
+     - 1
+     - 1,556.1
+   * - fakeram7_256x32
+     - 8.36 x 42.0
+     - 351.1
+     - 1
+     - 351.1
+   * - all
+     -
+     -
+     - 24
+     - 13,377.1
+
+The cells are estimated at 45,100 instances and 7,900 um2 after synthesis
+(about 0.175 um2 an instance).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 40
+
+   * - unit
+     - instances (estimate)
+   * - capture and stress
+     - 6,000
+   * - rotator
+     - 4,500
+   * - 64 lanes, with their read-sign delay
+     - 23,600
+   * - decoder memory ports, schedule and control
+     - 4,500
+   * - syndrome check
+     - 1,000
+   * - histograms
+     - 2,000
+   * - registers and AXI
+     - 3,000
+   * - clock gates and synchronizers
+     - 500
+   * - total
+     - 45,100
+
+Utilization counts standard cells, tap cells and macros over the core area. At
+42%, (7,900 + 13,377) / 0.42 gives about 50,660 um2, and a 2:1 rectangle with the
+long edge south gives a core of about 318 x 159 um. The outline is set from the
+measured cell area at the first synthesis and fixed at RTL freeze. Scan, the
+clock trees and repair should bring the placed count near 50,000 instances and
+the placed utilization to about 44%. The outline change later removes 5% of the
+width (about 16 um), which raises it to about 46% to 47%.
+
+Arrangement
+~~~~~~~~~~~
+
+.. code-block:: text
+
+     x (um)  0          112                           230           286     318
+      159  +-----------+------------------------------+-------------+-------+
+           | AXI logic,| POST0-7 in four facing pairs | TRJ0  TRJ1  | east  |
+           | SGN0-1    |------------------------------| facing pair | strip,|
+           | pair, ITH | rotator band (about 27 um)   | (y 72..156) | no    |
+      104  +-----------+------------------------------|             | macro |
+           | stress    | lanes 0 to 63, west to east  |-------------|       |
+           | CAP0-2    |------------------------------| check state |       |
+           | (y 16..100| QF0-6 (three pairs and one)  | (y 16..63)  |       |
+       14  +-----------+------------------------------+-------------+       |
+           | first tap register stage, under the tap pins                  |
+        0  +---------------------------------------------------------------+
+
+The decoder is built as a sandwich in the column from x = 112 to 230 um. The
+posterior row (y about 123 to 157) sits north of the rotator band and the lanes,
+and the Q FIFO row (y 16 to 44) sits south of them. Each posterior pair lies over
+the 16 lanes whose P it holds, so the write-back stays local and only the
+rotator crosses the array. Sixteen lanes take 118 / 4 = 29.5 um, and a facing
+pair of 8.36 um macros with its 11 um pin channel takes 27.7 um, which leaves
+1.8 um between pairs. The seven Q FIFO macros (three facing pairs and one) take
+about 92 um of macro and channel, spread over about 102 um.
+
+The sign pair serves all 64 lanes in every word, so it gains nothing from the
+lane column. It sits as a facing pair in the north-west, beside the iteration
+histogram and the AXI logic. The capture buffers (y 16 to 100) face east toward
+the stress logic, which feeds the rotator at the west end of its band. The
+trajectory pair (44.4 um wide with its channel) and the check state (33.25 um)
+fit the 56 um column east of the lanes.
+
+Macros keep R0 or MY and are never rotated, because their pins are M4 stubs on
+one side. Pairs face each other across a shared pin channel of about 11 um.
+Macros block M1 to M4 only, so M5 to M7 route over them. Signals route on M2 to
+M7.
+
+Rotator band
+~~~~~~~~~~~~
+
+The rotator sets the band's height. With the lanes in a line, a rotation by d
+sends d wires across the middle of the band and d more as wrap wires, so the
+levels with shifts 1, 2, 4, 8 and 16 carry 2 x 31 = 62 wires a bit, and the
+level with shift 32 carries all 64. Over 8 bits that is 8 x 126 = 1,008 wires.
+The stressed LLRs for lanes 32 to 63 add 32 x 6 = 192, so about 1,200 wires
+cross the middle. The horizontal layers give 25.9 tracks per um on M2 (7 tracks a
+270 nm row), 20.8 on M4 and 15.6 on M6, and after the router's 25% reduction
+and the rails about 44 of those 62.3 tracks per um are usable. The band
+therefore needs 1,200 / 44, about 27 um. Long wrap wires on M6 over the posterior
+row can make it shorter. Below the band the lanes have about 52 um of height,
+and with the rotator their cells fill the 118 x 79 um of lanes and band to about
+53%.
+
+Pins and port budgets
+~~~~~~~~~~~~~~~~~~~~~
+
+Both taps are on the south edge in the main decoder's order, 468 pins in the west
+90% of the edge (about 286 um, so about 0.6 um a pin), on M5. AXI4-Lite (114
+pins) is on the north edge above the AXI logic, on M5. Clocks, resets and scan
+are on the west edge, and ``irq`` and the status outputs at the middle of the
+east edge, on M4. The exact order is in the interface specification, section
+Pin order.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 22 44
+
+   * - path
+     - inside (ps)
+     - derivation
+   * - LLR tap to first flop
+     - 590
+     - 1,000 - 380 - 30
+   * - decision tap to first flop
+     - 570
+     - 1,000 - 400 - 30
+   * - AXI input to flop, flop to AXI output
+     - 940
+     - 2,000 - 1,000 - 60
+   * - flop to ``irq``, ``status_*``
+     - 470
+     - 1,000 - 500 - 30
+   * - core_clk to axi_clk
+     - 920
+     - 1,000 - 60 - 20
+   * - axi_clk to core_clk
+     - 950
+     - 1,000 - 30 - 20
+   * - SRAM read data to its register
+     - 730
+     - 1,000 - 240 - 30 (218 ps plus the 10% derate)
+   * - scan ports in shift
+     - 6,940
+     - 10,000 - 3,000 - 60
+
+Each tap bit goes straight into a flop within a few microns of its pin, in the
+14 um band along the south edge, and a second register stage sits beside the
+capture buffers. The interrupt and status outputs come straight from flops near
+the east edge, and the clock insertion delay to those flops is spent from their
+470 ps. SRAM read data is registered before any logic. The macro views give 50 ps
+setup and hold (55 ps with the derate), and hold at FF needs about 50 ps of delay
+at every macro input, so room is left beside each macro's pins for hold buffers.
+Cells are LVT, with SLVT allowed on at most 32% of instances.
+
+Outline change
+~~~~~~~~~~~~~~
+
+No macro is placed in the east 10% of the width (east of x = 286 um), and the
+eastern fifth is kept at moderate cell density, so that the strip of 5% can be
+removed by moving cells and buffering. North and south pins and the supply pins
+already lie in the west 90%, and the east pins sit at the middle of their edge,
+so only the east pins move with the edge.
+
+Power grid
+----------
+
+The grid has M1 rails with M2 followpins, M5 and M6 straps over the cells and
+macros, and an M8 and M9 mesh. The M9 straps are the block's supply pins. They
+lie in the west 90% of the width, like the signal pins, and M8 carries the supply
+into the east strip, so the outline change leaves every supply pin in place. The
+M4 power stripes of every macro are strapped from M5.
+
+Static IR drop must stay within 3% on each rail (about 19 mV at 0.63 V). This is
+the block's share of the chip's drop, counted from its M9 pins. For the analysis
+the macros dissipate the specification's figures, 70 mW in all (about 111 mA at
+0.63 V), on top of the cell power from the workload run's activity.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - macro
+     - each (mW)
+     - count
+     - total (mW)
+   * - fakeram_256x128
+     - 4
+     - 5
+     - 20
+   * - fakeram7_64x256
+     - 4
+     - 1
+     - 4
+   * - fakeregfile_128x64
+     - 3
+     - 10
+     - 30
+   * - fakeregfile_64x64
+     - 2
+     - 7
+     - 14
+   * - fakeram7_256x32
+     - 2
+     - 1
+     - 2
+   * - all
+     -
+     - 24
+     - 70
+
+The kit's macro Liberty has its own clock energy (1.345 pJ an edge, 2.7 mW a clock
+pin at 1 GHz), which the sign-off power would add on top. The analysis therefore
+reads copies of the macro Liberty without power tables, made at build time, so
+the figures above are all the macro power there is.

@@ -1,0 +1,17 @@
+tests/unit/decoder_tb.sv
+rtl/imm_code_pkg.sv
+rtl/imm_decoder.sv
+rtl/imm_decoder_control.sv
+rtl/imm_decoder_schedule.sv
+rtl/imm_decoder_lane.sv
+rtl/imm_rotator.sv
+rtl/imm_syndrome.sv
+rtl/imm_regs_counter.sv
+rtl/imm_clock_gate.sv
+rtl/imm_rf_128x64.sv
+rtl/imm_rf_64x64.sv
+rtl/imm_sram_64x256.sv
+rtl/models/fakeregfile_128x64.sv
+rtl/models/fakeregfile_64x64.sv
+rtl/models/fakeram7_64x256.sv
+rtl/models/ICGx1_ASAP7_75t_L.sv

@@ -1,0 +1,50 @@
+# Uraninite-IMM block: tests, synthesis, layout and sign-off
+
+SHELL := /bin/bash
+.DEFAULT_GOAL := ci
+PYTHON ?= python3
+SIGNOFF ?= signoff
+export TMPDIR ?= /tmp
+
+# Unchanged sources keep their recorded dates, so stages follow content.
+KEEP_DATES := $(shell $(PYTHON) scripts/keep_dates.py && echo ok)
+ifneq ($(KEEP_DATES),ok)
+$(error source dates could not be restored)
+endif
+
+include tools/tools.mk
+include flow/flow.mk
+
+# The layout rules name the netlist by its full path.
+$(abspath $(SYNTH_DIR)/imm.v): $(SYNTH_DIR)/imm.v ;
+
+MACROS := fakeram_256x128 fakeram7_64x256 fakeram7_256x32 fakeregfile_128x64 fakeregfile_64x64
+
+.PHONY: ci test code-check bench early signoff views clean
+
+# Code and model
+test:
+	$(PYTHON) -m pytest -q tests
+
+code-check:
+	$(PYTHON) scripts/gen_code.py --check
+
+# Macro views for power analysis, without the kit's own energy tables
+views: $(foreach m,$(MACROS),build/kit/$(m).lib)
+
+build/kit/%.lib: scripts/macro_power_views.py
+	$(PYTHON) scripts/macro_power_views.py --from $(FLOW_HOME)/platforms/asap7/lib/NLDM --to build/kit $*
+
+# Sign-off checks on the sources
+bench: views
+	$(SIGNOFF) run signoff/imm.toml --only lock,design,bench --out build/signoff/bench
+
+# Constraints and taps on the placed layout
+early: views $(FLOW_RESULTS)/3_place.def
+	$(SIGNOFF) run signoff/imm.toml --early $(FLOW_RESULTS)/3_place.def --out build/signoff/early
+
+# Continuous integration
+ci: code-check test bench synth eqcheck place check_floorplan early
+
+clean:
+	rm -rf build/*

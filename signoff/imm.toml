@@ -1,0 +1,63 @@
+# Uraninite-IMM, flat block: sign-off configuration
+include = "signoff/imm.limits.toml"
+design = "design.json"
+
+# core_clk and axi_clk come from one source at 2:1, timed together
+related_clocks = [["core_clk", "axi_clk"]]
+
+[files]
+synth = "build/synth/imm.v"
+def = "build/flow/results/asap7/imm/base/6_final.def"
+gds = "build/flow/results/asap7/imm/base/6_final.gds"
+
+# modes
+[[mode]]
+name = "func"
+sdc = ["constraints/imm_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/imm_shift.sdc"]
+
+# SRAM macros: our own models; power views without the kit's energy tables
+[[macro]]
+name = "fakeram_256x128"
+model = ["rtl/models/fakeram_256x128.sv"]
+lib = { slow = "build/kit/fakeram_256x128.lib", typical = "build/kit/fakeram_256x128.lib", fast = "build/kit/fakeram_256x128.lib" }
+
+[[macro]]
+name = "fakeram7_64x256"
+model = ["rtl/models/fakeram7_64x256.sv"]
+lib = { slow = "build/kit/fakeram7_64x256.lib", typical = "build/kit/fakeram7_64x256.lib", fast = "build/kit/fakeram7_64x256.lib" }
+
+[[macro]]
+name = "fakeram7_256x32"
+model = ["rtl/models/fakeram7_256x32.sv"]
+lib = { slow = "build/kit/fakeram7_256x32.lib", typical = "build/kit/fakeram7_256x32.lib", fast = "build/kit/fakeram7_256x32.lib" }
+
+[[macro]]
+name = "fakeregfile_128x64"
+model = ["rtl/models/fakeregfile_128x64.sv"]
+lib = { slow = "build/kit/fakeregfile_128x64.lib", typical = "build/kit/fakeregfile_128x64.lib", fast = "build/kit/fakeregfile_128x64.lib" }
+
+[[macro]]
+name = "fakeregfile_64x64"
+model = ["rtl/models/fakeregfile_64x64.sv"]
+lib = { slow = "build/kit/fakeregfile_64x64.lib", typical = "build/kit/fakeregfile_64x64.lib", fast = "build/kit/fakeregfile_64x64.lib" }
+
+# scan is added in layout
+[[inserted]]
+hold = { scan_en = 0, scan_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in after the floorplan and stitched after the first global placement"
+
+# asynchronous reset pins
+[[crossing]]
+scheme = "synchroniser"
+from = ["core_rst_n", "axi_rst_n"]
+modes = ["func"]
+reason = "each reset pin enters a two-stage synchronizer on its own clock"
+
+[power]
+workload = "test=workload"

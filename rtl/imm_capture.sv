@@ -523,9 +523,7 @@ module imm_capture (
   logic [1:0]   dec_macro_p1;
   logic [1:0]   dec_macro_p2;
   logic [3:0]   scale_p1;
-  logic [3:0]   scale_p2;
   logic [4:0]   clip_p1;
-  logic [4:0]   clip_p2;
   logic         read_data_clk;
   logic         stress_clk;
   logic [383:0] read_data_q;
@@ -551,9 +549,7 @@ module imm_capture (
     dec_macro_p1 <= dec_read_macro;
     dec_macro_p2 <= dec_macro_p1;
     scale_p1     <= pass_scale;
-    scale_p2     <= scale_p1;
     clip_p1      <= pass_clip;
-    clip_p2      <= clip_p1;
   end
 
   imm_clock_gate u_read_data_gate (
@@ -567,12 +563,24 @@ module imm_capture (
     read_data_q <= {buffer_read_data[2], buffer_read_data[1], buffer_read_data[0]};
   end
 
-  imm_stress u_stress (
-    .llr_in (read_data_q),
-    .scale  (scale_p2),
-    .clip   (clip_p2),
-    .llr_out(stressed)
-  );
+  // Each group of eight lanes has its own copy of the pass setting, so the
+  // multiplier inputs need no buffer tree on this full-cycle path.
+  for (genvar group = 0; group < 8; group++) begin : g_stress
+    logic [3:0] scale_p2;
+    logic [4:0] clip_p2;
+
+    always_ff @(posedge clk) begin
+      scale_p2 <= scale_p1;
+      clip_p2  <= clip_p1;
+    end
+
+    imm_stress #(.LANES(8)) u_stress (
+      .llr_in (read_data_q[48*group +: 48]),
+      .scale  (scale_p2),
+      .clip   (clip_p2),
+      .llr_out(stressed[48*group +: 48])
+    );
+  end
 
   imm_clock_gate u_stress_gate (
     .clk        (clk),

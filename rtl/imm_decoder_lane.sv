@@ -126,13 +126,16 @@ module imm_decoder_lane (
   assign old_magnitude = (old_position == old_bank[17:12]) ? old_bank[11:6] : old_bank[5:0];
   assign old_negative = old_bank[18] ^ edge_sign_old;
 
+  // In iteration 1 the old state and edge signs are words never written in this pass (random on the
+  // chip, unknown in simulation), so both the magnitude and the sign of R_old are forced to zero.
   always_ff @(posedge lane_clk) begin
     if (first_iteration) begin
       r_old_magnitude <= 6'd0;
+      r_old_negative <= 1'b0;
     end else begin
       r_old_magnitude <= old_magnitude;
+      r_old_negative <= old_negative;
     end
-    r_old_negative <= old_negative;
   end
 
   // Q = P - R_old with one adder, and |Q| from it, both saturated to 63

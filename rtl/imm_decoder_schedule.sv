@@ -299,29 +299,6 @@ module imm_decoder_schedule (
     end
   end
 
-  // The phase-2 bank must not take a new layer before the last new message of the old one has
-  // been read from it. That read (position 35) must fall in the cycle of the load.
-  logic new_read;
-  logic bank_loaded;
-
-  always_ff @(posedge clk) begin
-    if (reset || start) begin
-      new_read <= 1'b0;
-      bank_loaded <= 1'b0;
-    end else begin
-      new_read <= valid[41] && !stop;
-      if (final_load) begin
-        bank_loaded <= 1'b1;
-      end
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (!reset && final_load && bank_loaded) begin
-      assert (new_read && (new_position == 6'(ROW_WEIGHT - 1)));
-    end
-  end
-
   // Check-state port: write-back at stage 43, prefetch of the next layer at stage 0
   always_ff @(posedge clk) begin
     if (reset) begin

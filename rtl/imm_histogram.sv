@@ -50,6 +50,7 @@ module imm_histogram (
     ENGINE_IDLE,
     ENGINE_READ,
     ENGINE_CAPTURE,
+    ENGINE_SELECT,
     ENGINE_MODIFY,
     ENGINE_WRITE
   } engine_state_t;
@@ -135,6 +136,7 @@ module imm_histogram (
   // Engine arbitration: queued events first, firmware only outside a clear
   engine_state_t engine_state;
   logic          engine_idle;
+  logic          engine_free;
   logic          firmware_pending;
   logic          issue_event;
   logic          issue_firmware;
@@ -145,10 +147,14 @@ module imm_histogram (
   logic [1:0]    op_lane;
   logic [31:0]   op_wdata;
 
+  // The next operation is taken in the write cycle of an update, so back-to-back
+  // updates cost five cycles each. A firmware operation is not followed at once,
+  // because its request is still high until the acknowledge.
   assign engine_idle      = engine_state == ENGINE_IDLE;
+  assign engine_free      = engine_idle | ((engine_state == ENGINE_WRITE) & ~op_firmware);
   assign firmware_pending = hist_req & ~hist_ack & ~clearing;
-  assign issue_event      = engine_idle & (queue_count != 3'd0);
-  assign issue_firmware   = engine_idle & ~issue_event & firmware_pending;
+  assign issue_event      = engine_free & (queue_count != 3'd0);
+  assign issue_firmware   = engine_free & ~issue_event & firmware_pending;
   assign queue_pop        = issue_event;
   assign clear_step       = clearing & engine_idle;
 
@@ -159,9 +165,10 @@ module imm_histogram (
       case (engine_state)
         ENGINE_IDLE:    engine_state <= (issue_event || issue_firmware) ? ENGINE_READ : ENGINE_IDLE;
         ENGINE_READ:    engine_state <= ENGINE_CAPTURE;
-        ENGINE_CAPTURE: engine_state <= ENGINE_MODIFY;
+        ENGINE_CAPTURE: engine_state <= ENGINE_SELECT;
+        ENGINE_SELECT:  engine_state <= ENGINE_MODIFY;
         ENGINE_MODIFY:  engine_state <= ENGINE_WRITE;
-        default:        engine_state <= ENGINE_IDLE;
+        default:        engine_state <= (issue_event || issue_firmware) ? ENGINE_READ : ENGINE_IDLE;
       endcase
     end
   end
@@ -288,16 +295,19 @@ module imm_histogram (
     traj_word[1] <= traj_read_data[1];
   end
 
-  // Modify: saturating increment for an event, the firmware word for a write
+  // Select the counter, then modify it: saturating increment for an event, the
+  // firmware word for a write
   logic [31:0] old_value;
   logic [31:0] incremented;
 
-  always_comb begin
-    case (op_target)
-      TARGET_TRAJ_LOW:  old_value = traj_word[0][32*op_lane +: 32];
-      TARGET_TRAJ_HIGH: old_value = traj_word[1][32*op_lane +: 32];
-      default:          old_value = iter_word;
-    endcase
+  always_ff @(posedge clk) begin
+    if (engine_state == ENGINE_SELECT) begin
+      case (op_target)
+        TARGET_TRAJ_LOW:  old_value <= traj_word[0][32*op_lane +: 32];
+        TARGET_TRAJ_HIGH: old_value <= traj_word[1][32*op_lane +: 32];
+        default:          old_value <= iter_word;
+      endcase
+    end
   end
 
   assign incremented = (&old_value) ? old_value : old_value + 32'd1;

@@ -468,7 +468,9 @@ module imm_regs (
         end else begin
           s_axi_bresp <= RESP_OKAY;
           s_axi_rresp <= RESP_OKAY;
-          s_axi_rdata <= (phase == PHASE_HISTOGRAM) ? hist_rdata : register_read_data;
+          if (!access_write) begin
+            s_axi_rdata <= (phase == PHASE_HISTOGRAM) ? hist_rdata : register_read_data;
+          end
         end
       end
     end

@@ -1,9 +1,11 @@
-// Scale and clip of one beat of 64 LLRs for a pass
-module imm_stress (
-  input  logic [383:0] llr_in,
-  input  logic [3:0]   scale,
-  input  logic [4:0]   clip,
-  output logic [383:0] llr_out
+// Scale and clip of a group of LLRs for a pass
+module imm_stress #(
+  parameter int LANES = 8
+) (
+  input  logic [6*LANES-1:0] llr_in,
+  input  logic [3:0]         scale,
+  input  logic [4:0]         clip,
+  output logic [6*LANES-1:0] llr_out
 );
 
   logic signed [4:0] scale_signed;
@@ -14,7 +16,7 @@ module imm_stress (
   assign clip_high    = {3'b000, clip};
   assign clip_low     = -clip_high;
 
-  for (genvar lane = 0; lane < 64; lane++) begin : g_lane
+  for (genvar lane = 0; lane < LANES; lane++) begin : g_lane
     logic signed [5:0]  llr_value;
     logic signed [10:0] product;
     logic signed [7:0]  scaled;

@@ -158,10 +158,15 @@ module capture_tb;
   // Decoder stand-in: reads every beat and word of the oldest ready sample through the read ports
   task automatic read_sample(input logic [7:0] tag, input logic [3:0] scale, input logic [4:0] clip);
     int errors;
+    int latency_errors;
     int requested;
     int received;
+    int cycle;
     logic [6:0] beat_order [$];
+    int grant_cycle [$];
     errors = 0;
+    latency_errors = 0;
+    cycle = 0;
     @(negedge clk);
     pass_scale  = scale;
     pass_clip   = clip;
@@ -172,15 +177,19 @@ module capture_tb;
     while (received < 72) begin
       llr_rd_req  = requested < 72;
       llr_rd_beat = 7'(requested);
-      @(posedge clk);
+      // Sampled in the middle of the cycle, before the edge that takes the request
+      #0.1;
+      cycle++;
       if (llr_rd_req && llr_rd_grant) begin
         beat_order.push_back(llr_rd_beat);
+        grant_cycle.push_back(cycle);
         requested++;
       end
       if (llr_rd_valid) begin
         logic [6:0] beat;
         logic [383:0] expected;
         beat = beat_order.pop_front();
+        if (cycle - grant_cycle.pop_front() != 3) latency_errors++;
         for (int lane = 0; lane < 64; lane++) begin
           expected[6*lane +: 6] = stress(llr_beat(tag, int'(beat))[6*lane +: 6], scale, clip);
         end
@@ -198,14 +207,18 @@ module capture_tb;
     while (received < 36) begin
       dec_rd_req  = requested < 36;
       dec_rd_word = 6'(requested);
-      @(posedge clk);
+      // Sampled in the middle of the cycle, before the edge that takes the request
+      #0.1;
+      cycle++;
       if (dec_rd_req && dec_rd_grant) begin
         beat_order.push_back(7'(dec_rd_word));
+        grant_cycle.push_back(cycle);
         requested++;
       end
       if (dec_rd_valid) begin
         logic [6:0] word;
         word = beat_order.pop_front();
+        if (cycle - grant_cycle.pop_front() != 2) latency_errors++;
         if (dec_rd_data !== {dec_beat(tag, 2 * int'(word) + 1), dec_beat(tag, 2 * int'(word))}) errors++;
         received++;
       end
@@ -213,6 +226,7 @@ module capture_tb;
     end
     dec_rd_req = 1'b0;
     check("decision read errors", 32'(errors), 32'd0);
+    check("read latency errors", 32'(latency_errors), 32'd0);
   endtask
 
   task automatic release_sample();

@@ -15,3 +15,5 @@ rtl/models/fakeregfile_128x64.sv
 rtl/models/fakeregfile_64x64.sv
 rtl/models/fakeram7_64x256.sv
 rtl/models/ICGx1_ASAP7_75t_L.sv
+tests/unit/imm_decoder_checks.sv
+tests/unit/imm_schedule_checks.sv

@@ -6,7 +6,7 @@ import collections
 import re
 import sys
 
-# First match wins; the names are flat RTL paths
+# Prefixes of the flat RTL paths, the first match counts
 UNITS = [
     ("decoder lanes", "u_decoder.g_lane["),
     ("decoder rotator", "u_decoder.u_rotator."),
@@ -18,6 +18,7 @@ UNITS = [
 ]
 REST = "rest (top, reset synchronizers)"
 
+# Output pins of the kit cells and macros
 OUTPUT_PINS = {"Y", "YN", "Q", "QN", "CON", "SN", "GCLK", "H", "L", "rd_out", "rdata_out"}
 
 INSTANCE = re.compile(r"^\s*(\w+)\s+(\\\S+|\w+)\s*\((.*?)\);", re.S | re.M)

@@ -16,10 +16,10 @@ interface specification. This document explains how the design works inside.
 
 .. note::
 
-   Cell counts and cell areas in this document are estimates until the first
-   synthesis, and a later run will put the measured numbers in. Macro timing
-   comes from typical-only Liberty views, so every figure that rests on it is an
-   estimate as well.
+   The cell counts and the outline below give the plan's estimates next to the
+   figures of the first synthesis and placement (runs 001 and 002 in the run
+   table). Macro timing comes from typical-only Liberty views, so every figure
+   that rests on it is an estimate.
 
 The code
 --------
@@ -565,41 +565,57 @@ The macro area follows from the LEF sizes.
      - 24
      - 13,377.1
 
-The cells are estimated at 45,100 instances and 7,900 um2 after synthesis
-(about 0.175 um2 an instance).
+The plan estimated 45,100 instances and 7,900 um2 after synthesis. The first
+synthesis (run 001) gives 51,932 instances and 8,141 um2 of cells, so the
+planned size is corrected to about 52,000 instances after synthesis. The lanes
+are over the estimate because each holds 158 flops, and capture because of its
+two tap register stages and 64 stress multipliers. At 32 lanes the total would
+fall to about 36,000, further from the specification's estimate of 50,000, so
+LANES stays at 64.
 
 .. list-table::
    :header-rows: 1
-   :widths: 60 40
+   :widths: 50 25 25
 
    * - unit
-     - instances (estimate)
+     - instances (plan)
+     - instances (run 001)
    * - capture and stress
      - 6,000
+     - 8,853
    * - rotator
      - 4,500
+     - 5,231
    * - 64 lanes, with their read-sign delay
      - 23,600
+     - 27,616
    * - decoder memory ports, schedule and control
      - 4,500
+     - 6,071
    * - syndrome check
      - 1,000
+     - 1,101
    * - histograms
      - 2,000
+     - 1,838
    * - registers and AXI
      - 3,000
-   * - clock gates and synchronizers
+     - 1,204
+   * - clock gates and synchronizers (run 001 counts the clock gates in their units)
      - 500
+     - 18
    * - total
      - 45,100
+     - 51,932
 
 Utilization counts standard cells, tap cells and macros over the core area. At
 42%, (7,900 + 13,377) / 0.42 gives about 50,660 um2, and a 2:1 rectangle with the
 long edge south gives a core of about 318 x 159 um. The outline is set from the
-measured cell area at the first synthesis and fixed at RTL freeze. Scan, the
-clock trees and repair should bring the placed count near 50,000 instances and
-the placed utilization to about 44%. The outline change later removes 5% of the
-width (about 16 um), which raises it to about 46% to 47%.
+measured cell area at the first synthesis, with the scan flops and taps
+included, and fixed at RTL freeze. Run 002 uses a core of 332.26 x 166.32 um
+(55,262 um2), which gives 42.2% at the floorplan and 45.2% after global route.
+The outline change later removes 5% of the width (about 17 um), which raises
+utilization to about 47%.
 
 Arrangement
 ~~~~~~~~~~~

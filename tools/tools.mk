@@ -46,3 +46,19 @@ $(EQCHECK_DIR)/passed: $(SYNTH_DIR)/imm.v tools/eqcheck.yaml
 		|| { tail -n 30 run.log; exit 1; }
 	tail -n 3 $(EQCHECK_DIR)/run.log
 	touch $@
+
+# Four-state reset check
+# The simulator starts every flop and SRAM word unknown, so a control output
+# that is still unknown once the resets have acted shows a missing reset.
+XCHECK_DIR := build/xcheck
+
+.PHONY: xcheck
+xcheck: $(XCHECK_DIR)/passed
+
+$(XCHECK_DIR)/passed: $(SYNTH_RTL) $(wildcard rtl/models/*.sv) tests/xcheck/reset_x_tb.sv
+	mkdir -p $(XCHECK_DIR)
+	printf '%s\n' $(SYNTH_RTL) rtl/models/*.sv tests/xcheck/reset_x_tb.sv > $(XCHECK_DIR)/files.f
+	$(SIMULATOR) sim -f $(XCHECK_DIR)/files.f --top reset_x_tb > $(XCHECK_DIR)/sim.log 2>&1 \
+		|| { tail -n 20 $(XCHECK_DIR)/sim.log; exit 1; }
+	grep -q "XCHECK PASS" $(XCHECK_DIR)/sim.log || { tail -n 20 $(XCHECK_DIR)/sim.log; exit 1; }
+	touch $@

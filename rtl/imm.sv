@@ -86,6 +86,7 @@ module imm (
   logic         sample_done;
   logic         monitor_active;
   logic         decoder_busy;
+  logic         pass_running;
   logic         llr_rd_req;
   logic         llr_rd_slot;
   logic [6:0]   llr_rd_beat;
@@ -223,6 +224,7 @@ module imm (
     .sample_slot        (sample_slot),
     .sample_done        (sample_done),
     .busy               (decoder_busy),
+    .pass_running       (pass_running),
     .llr_rd_req         (llr_rd_req),
     .llr_rd_slot        (llr_rd_slot),
     .llr_rd_beat        (llr_rd_beat),
@@ -350,7 +352,7 @@ module imm (
     .setting_enable       (setting_enable),
     .setting_scale        (setting_scale),
     .setting_clip         (setting_clip),
-    .decoder_busy         (decoder_busy),
+    .pass_running         (pass_running),
     .capture_active       (capture_active),
     .slot_full            (slot_full),
     .samples_count        (samples_count),

@@ -22,6 +22,7 @@ module imm_decoder #(
   input  logic         sample_slot,
   output logic         sample_done,
   output logic         busy,
+  output logic         pass_running,
 
   // LLR read port
   output logic         llr_rd_req,
@@ -160,6 +161,7 @@ module imm_decoder #(
     .sample_slot       (sample_slot),
     .sample_done       (sample_done),
     .busy              (busy),
+    .pass_running      (pass_running),
     .llr_rd_req        (llr_rd_req),
     .llr_rd_slot       (llr_rd_slot),
     .llr_rd_beat       (llr_rd_beat),

@@ -19,6 +19,7 @@ module imm_decoder_control (
   input  logic        sample_slot,
   output logic        sample_done,
   output logic        busy,
+  output logic        pass_running,
 
   // LLR read port
   output logic        llr_rd_req,
@@ -233,6 +234,9 @@ module imm_decoder_control (
   end
 
   assign busy = state != IDLE;
+
+  // STATUS.BUSY counts passes only, not the choice of the next setting
+  assign pass_running = (state != IDLE) && (state != SELECT);
 
   // Iteration results
   always_ff @(posedge clk) begin

@@ -37,7 +37,7 @@ module imm_regs (
   output logic [39:0] setting_clip,
 
   // Core-side state read over the related clocks
-  input  logic        decoder_busy,
+  input  logic        pass_running,
   input  logic        capture_active,
   input  logic [1:0]  slot_full,
   input  logic [31:0] samples_count,
@@ -519,7 +519,7 @@ module imm_regs (
       status_capture <= 1'b0;
     end else begin
       irq            <= |(irq_status & irq_enable);
-      status_busy    <= decoder_busy;
+      status_busy    <= pass_running;
       status_capture <= capture_active;
     end
   end

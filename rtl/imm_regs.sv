@@ -335,12 +335,16 @@ module imm_regs (
             irq_enable <= write_data[2:0];
           end
         end
+        // One compare per setting, because a part-select write at a variable
+        // offset is read as a zero write by one of the sign-off front ends.
         default: begin
-          if (setting_address && write_strobe[0]) begin
-            setting_scale[4*setting_index +: 4] <= write_data[3:0];
-          end
-          if (setting_address && write_strobe[1]) begin
-            setting_clip[5*setting_index +: 5] <= write_data[12:8];
+          for (int setting = 0; setting < 8; setting++) begin
+            if (setting_address && setting_index == 3'(setting) && write_strobe[0]) begin
+              setting_scale[4*setting +: 4] <= write_data[3:0];
+            end
+            if (setting_address && setting_index == 3'(setting) && write_strobe[1]) begin
+              setting_clip[5*setting +: 5] <= write_data[12:8];
+            end
           end
         end
       endcase

@@ -139,7 +139,7 @@ module regs_axi_tb;
     .setting_enable       (setting_enable),
     .setting_scale        (setting_scale),
     .setting_clip         (setting_clip),
-    .decoder_busy         (1'b0),
+    .pass_running         (1'b0),
     .capture_active       (1'b0),
     .slot_full            (2'b00),
     .samples_count        (samples_count),

@@ -2,9 +2,9 @@ Uraninite-IMM design review
 ===========================
 
 The plan was reviewed before design work, from the implementation specification
-and the plan alone, by reviewers who had no part in writing it. They worked
-concrete cases through it step by step and recomputed its budgets, and reported
-only faults they could show. Findings R1 to R14 came from that review. A second
+and the plan alone. The review worked concrete cases through the plan step by
+step, recomputed its budgets, and kept only faults that a case could show.
+Findings R1 to R14 came from that review. A second
 reading of the corrected plan, again on paper, found cases S1 to S5. Every fix
 below is in the design plan and the interface specification. Later changes to
 the architecture get the same review.

@@ -11,6 +11,7 @@ UTILIZATION_TARGET = 42.0
 UTILIZATION_TOLERANCE = 1.5
 EAST_KEEPOUT = 0.10
 PIN_CHANNEL_UM = 10.0
+SLVT_LIMIT_PCT = 32.0
 
 MACRO_COUNTS = {
     "fakeram_256x128": 5,
@@ -137,6 +138,19 @@ def main():
     print(f"utilization {utilization:.1f}% of a {core_width:.2f} x {core[3] - core[1]:.2f} um core")
     if abs(utilization - UTILIZATION_TARGET) > UTILIZATION_TOLERANCE:
         misses.append(f"utilization {utilization:.1f}%, target {UTILIZATION_TARGET} +- {UTILIZATION_TOLERANCE}")
+    if args.floorplan_def:
+        used_here = sum(sizes[c["master"]][0] * sizes[c["master"]][1] for c in components
+                        if not c["master"].startswith(("FILLER", "DECAP")))
+        print(f"utilization of this layout {100.0 * used_here / core_area:.1f}%")
+
+    # Vt mix
+    standard = [c for c in components if c["master"] not in MACRO_COUNTS
+                and not c["master"].startswith(("FILLER", "DECAP", "TAPCELL"))]
+    slvt = sum(1 for c in standard if c["master"].endswith("_SL"))
+    slvt_share = 100.0 * slvt / len(standard) if standard else 100.0
+    print(f"SLVT {slvt} of {len(standard)} standard cells ({slvt_share:.1f}%)")
+    if slvt_share > SLVT_LIMIT_PCT:
+        misses.append(f"SLVT share {slvt_share:.1f}%, limit {SLVT_LIMIT_PCT}%")
 
     # Macros
     macros = [c for c in components if c["master"] in MACRO_COUNTS]

@@ -56,10 +56,20 @@ Survivors:
   is then read in idle cycles too, and nothing uses those reads, so no output
   changes. It costs power only, and the check's proof did not settle it in
   its time.
-* ``u_decoder.u_control.dec_rd_word[2]`` inverted on its hold path during
-  read-out (control). The word index is used only after a refused request
-  repeats, and no run refuses a read-out request: no capture lands during a
-  read-out. The bench is being extended with captures timed over the
-  read-outs.
+* ``u_decoder.u_control.dec_rd_word[2]`` inverted (control). Read as the
+  hold of the word index while a refused read-out request repeats, it showed
+  that no run refused a read-out request. test=basic now chains 14 samples
+  whose LLR and decision captures are timed over the read-outs of the other
+  slot's passes (offsets swept from -72 to +120 cycles), which refuses
+  requests at words 0 to 35 in 23 of 26 captures. A hand-made copy of the
+  RTL with that hold inverted passes the old bench and fails the new one
+  (MISCORRECTIONS 35, expected 12). The drawn mutant, however, sits on the
+  mux arm taken while ``readout_active`` is low, so the index toggles only
+  between read-outs, and every read-out restarts at word 0. There it reaches
+  the capture buffer's address while its enable is low and the select of
+  read data that the compare ignores. The check's analysis of this case
+  (idle RAM pins, unused reads) did not finish, so it stays a survivor. A
+  second mutant run with the new bench (371 s) gives the same 29 of 30 and
+  19 of 20.
 
 Not run here: gate-level simulation, which needs the final netlist.

@@ -1162,6 +1162,7 @@ module imm_tb;
   bit draining = 1'b0;
   bit status_checks = 1'b1;
   int busy_rises = 0;
+  int busy_rise_edge = 0;
   longint busy_low_cycles = 0;
   longint busy_low_run = 0;
   bit busy_previous = 1'b0;
@@ -1193,8 +1194,10 @@ module imm_tb;
       busy_seen = 1'b1;
     if (irq)
       irq_seen = 1'b1;
-    if (status_busy && !busy_previous)
+    if (status_busy && !busy_previous) begin
       busy_rises++;
+      busy_rise_edge = int'(core_edge);
+    end
     if (!status_busy && busy_rises > 0)
       busy_low_run++;
     if (status_busy && !busy_previous && busy_rises > 1)
@@ -1682,12 +1685,106 @@ module imm_tb;
     read_register(ADDR_IRQ_STATUS, data);
     check(data[1], "SAMPLE_DONE not set by a sample with no enabled setting");
     write_register(ADDR_SETTING_ENABLE, {24'b0, settings});
+    test_readout_overlap(settings);
 
     check_counters("basic");
     check_histograms("basic", settings, max_rows(0));
     expect_status("basic, idle", 32'h1F, 32'h0);
     read_register(ADDR_IRQ_STATUS, data);
     check_value("basic IRQ_STATUS", data, IRQ_SAMPLE_DONE);
+  endtask
+
+  // Captures during read-out
+  // Each sample is captured into the free slot while the sample before it runs
+  // its two passes. Its LLR codeword starts at a swept offset from the expected
+  // read-out of the first pass and its decision codeword likewise in the second,
+  // so decision-word reads of the read-out are refused and repeated.
+  localparam int OVERLAP_SAMPLES = 13;
+  localparam int OVERLAP_STEP = 16;
+  localparam int READOUT_LATENCY = 44;
+
+  task automatic wait_busy_rises(input int count, output int rise_edge);
+    int cycles;
+    cycles = 0;
+    while (busy_rises < count && cycles < 20000) begin
+      core_step();
+      cycles++;
+    end
+    check(busy_rises >= count, $sformatf("read-out overlap: busy period %0d did not start", count));
+    rise_edge = busy_rise_edge;
+  endtask
+
+  function automatic int readout_start(input int rise_edge, input int codeword, input int setting);
+    return rise_edge + BEATS + ITERATION_CYCLES * pass_iterations(codeword, setting, effective_max_iter()) +
+           READOUT_LATENCY;
+  endfunction
+
+  task automatic test_readout_overlap(input logic [7:0] settings);
+    int victims [$];
+    int enabled [$];
+    logic [7:0] mask;
+    int base;
+    int running;
+    int rise_edge;
+
+    // Two passes a sample, on the first two settings of the set
+    mask = '0;
+    for (int s = 0; s < 8; s++)
+      if (settings[s] && enabled.size() < 2) begin
+        enabled.push_back(s);
+        mask[s] = 1'b1;
+      end
+    for (int k = 0; k < region_codewords[0]; k++) begin
+      int codeword;
+      codeword = first_codeword(0) + k;
+      if (enabled.size() == 2 && pass_bin(codeword, enabled[0], effective_max_iter()) != 0 &&
+          pass_bin(codeword, enabled[1], effective_max_iter()) != 0 && !result_line(codeword, enabled[0])[5] &&
+          !result_line(codeword, enabled[1])[5])
+        victims.push_back(codeword);
+    end
+    check(victims.size() >= 2, "read-out overlap: the basic set needs two codewords converging under two settings");
+    if (victims.size() < 2)
+      return;
+    write_register(ADDR_SETTING_ENABLE, {24'b0, mask});
+
+    base = busy_rises;
+    running = victims[0];
+    void'(send_sample(running, 4));
+    wait_busy_rises(base + 1, rise_edge);
+    for (int k = 1; k <= OVERLAP_SAMPLES; k++) begin
+      int codeword;
+      int tag;
+      int start;
+      int offset;
+
+      codeword = victims[k % victims.size()];
+      offset = (k - 1) * OVERLAP_STEP - BEATS;
+
+      // LLR codeword over the first read-out
+      while (int'(core_edge) < readout_start(rise_edge, running, enabled[0]) + offset)
+        core_step();
+      tag = llr_next_tag;
+      start = send_llr(codeword, BEATS, 0);
+      if (test_verbose)
+        $display("  read-out overlap: sample %0d at offset %0d", k, offset);
+
+      // Decision codeword over the second
+      wait_busy_rises(base + 2, rise_edge);
+      wait_llr_beats(start + BEATS);
+      offset += OVERLAP_STEP / 2;
+      while (int'(core_edge) < readout_start(rise_edge, running, enabled[1]) + offset)
+        core_step();
+      send_dec(codeword, tag, start + BEATS, 0);
+
+      // The sample before is done once this one starts
+      base += 2;
+      wait_busy_rises(base + 1, rise_edge);
+      model_release_oldest();
+      running = codeword;
+    end
+    wait_idle();
+    check_counters("basic, captures during read-out");
+    write_register(ADDR_SETTING_ENABLE, {24'b0, settings});
   endtask
 
   // workload
@@ -2403,7 +2500,7 @@ module imm_tb;
   // Watchdog limits, about three times the normal run
   function automatic int run_limit_us(input string name);
     case (name)
-      "basic": return 180;
+      "basic": return 270;
       "workload": return 300;
       "axi_reset": return 70;
       "termination": return 50;

@@ -244,11 +244,14 @@ def main():
         misses.append(f"signal wires on {', '.join(high)}")
 
     # Scan flops
-    flops = [c for c in components if FLOP.match(c["master"])]
+    # The chains' lockup latches are part of scan, not flops to be swapped.
+    lockups = [c for c in components if c["name"].startswith("scan_lockup_") and c["master"].startswith("DLL")]
+    flops = [c for c in components if FLOP.match(c["master"]) and c not in lockups]
     synchronizers = [c for c in flops if SYNCHRONIZER.search(c["name"])]
     unscanned = [c for c in flops if not c["master"].startswith("SDF") and c not in synchronizers]
     print(f"{len(flops)} flops: {len(flops) - len(synchronizers) - len(unscanned)} scan, "
-          f"{len(synchronizers)} synchronizer, {len(unscanned)} without scan")
+          f"{len(synchronizers)} synchronizer, {len(unscanned)} without scan; "
+          f"{len(lockups)} lockup latches")
     if not flops:
         misses.append("no flops found")
     for flop in unscanned[:20]:

@@ -30,8 +30,9 @@ export CORNERS        = slow fast
 export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 
-# The fakeregfiles have no layout.
-export GDS_ALLOW_EMPTY = fakeram.* fakeregfile.*
+# The kit's SRAMs have no layout. The merge takes this as one regular
+# expression.
+export GDS_ALLOW_EMPTY = fake(ram|regfile).*
 
 # Only flops with a scan twin may appear, since every flop but the
 # synchronizers becomes SDFH after the floorplan. The platform assigns this
@@ -59,12 +60,20 @@ export MACRO_ROWS_HALO_Y   = 1.08
 # Placement
 export PLACE_DENSITY = 0.55
 export TIE_SEPARATION = 5
+# Chains are stitched by location once the cells have a first place.
+export POST_GLOBAL_PLACE_TCL = $(FLOW_SCRIPTS)/scan_stitch.tcl
+export PRE_RESIZE_TCL = $(FLOW_SCRIPTS)/port_buffers.tcl
 
 # Clock tree
 # Timing repair moves to POST_CTS_TCL, where the SDC is read again once the
 # tree exists, so that port budgets count from the real clock arrival.
 export SKIP_CTS_REPAIR_TIMING = 1
+export PRE_CTS_TCL        = $(FLOW_SCRIPTS)/pre_cts.tcl
 export POST_CTS_TCL       = $(FLOW_SCRIPTS)/post_cts.tcl
+# Port registers must stay within 30 ps of the mean clock arrival, so the
+# tree builder gets no room to spend skew on data paths. Routing, sizing and
+# hold buffers added about 35 ps to the skew of a tree built to 30 ps.
+export CTS_ARGS           = -max_skew 20
 
 # Hold is repaired to 5 ps past the fast corner's requirement, which covers
 # the few ps a block loses when it is timed flat in its top.
@@ -74,6 +83,12 @@ export HOLD_SLACK_MARGIN  = 5
 export MIN_ROUTING_LAYER     = M2
 export MIN_CLK_ROUTING_LAYER = M4
 export MAX_ROUTING_LAYER     = M7
+
+# Hold ends that extraction puts under the margin are repaired on the routed
+# database.
+export POST_DETAIL_ROUTE_TCL = $(FLOW_SCRIPTS)/eco_hold.tcl
+# The flow drops HOLD_SLACK_MARGIN before routing.
+export IMM_ROUTED_HOLD_MARGIN = $(HOLD_SLACK_MARGIN)
 
 # The platform leaves M8 and M9 without resistance, which stops the drop
 # analysis of the final report.

@@ -20,10 +20,48 @@ proc place_at {inst x y orient} {
   set core [$block getCoreArea]
   set x_dbu [expr {[$core xMin] + int(floor($x * $dbu / $::site_dbu + 1e-6)) * $::site_dbu}]
   set y_dbu [expr {[$core yMin] + int(floor($y * $dbu / $::y_step_dbu + 1e-6)) * $::y_step_dbu}]
+  if {[string match fakeregfile* [[$inst getMaster] getName]]} {
+    set x_dbu [pin_track_x $inst $x_dbu $orient]
+  }
   place_macro -macro_name [$inst getName] \
     -location [list [expr {double($x_dbu) / $dbu}] [expr {double($y_dbu) / $dbu}]] \
     -orientation $orient -exact
   $inst setPlacementStatus FIRM
+}
+
+# Register file pins on M5 tracks
+# Each register file moves east by up to seven sites, until an M5 track
+# crosses its M4 pins 4 to 10 nm inside their inner end. At other offsets
+# the router left spacing faults between the wires on the pins and the
+# macro's own M4 supply stripes, 24 nm behind the pins.
+proc pin_track_x {inst x_dbu orient} {
+  set master [$inst getMaster]
+  foreach mterm [$master getMTerms] {
+    if {[$mterm getSigType] eq "SIGNAL"} {
+      set pin [$mterm getBBox]
+      break
+    }
+  }
+  if {$orient eq "MY"} {
+    set inner [expr {[$master getWidth] - [$pin xMax]}]
+    set direction 1
+  } else {
+    set inner [$pin xMax]
+    set direction -1
+  }
+  foreach grid [[ord::get_db_block] getTrackGrids] {
+    if {[[$grid getTechLayer] getName] eq "M5"} {
+      lassign [$grid getGridPatternX 0] origin count step
+    }
+  }
+  for {set sites 0} {$sites < 8} {incr sites} {
+    set edge [expr {$x_dbu + $sites * $::site_dbu + $inner}]
+    set offset [expr {($edge + $direction * 4 - $origin) % $step}]
+    if {$direction > 0 && ($step - $offset) % $step <= 6 || $direction < 0 && $offset <= 6} {
+      return [expr {$x_dbu + $sites * $::site_dbu}]
+    }
+  }
+  utl::error FLW 906 "No x near [expr {double($x_dbu) / [[ord::get_db_block] getDbUnitsPerMicron]}] um puts an M5 track on the pins of [$inst getName]."
 }
 
 # Widths are rounded up to whole sites, so that sums of them stay on the grid.
@@ -82,7 +120,17 @@ set capture_width [width_of [lindex $capture 0]]
 set capture_height [height_of [lindex $capture 0]]
 set regfile_width [width_of [lindex $posterior 0]]
 set posterior_height [height_of [lindex $posterior 0]]
-set pair_width [expr {2 * $regfile_width + $channel}]
+# The decoder's pairs get the check state's wider channel. With 11 um the
+# router left M4 spacing faults at the pins of the middle posterior pairs,
+# whose channels also carry the lanes' write-back and read wires.
+set decoder_channel [expr {1.5 * $channel}]
+
+# Back to back, macros stand eight sites apart. Their widths, rounded up to
+# sites, would leave only 10 nm between their obstructions, which breaks the
+# M1 to M3 spacing, and a register file may move up to seven sites east to
+# put its pins on M5 tracks.
+set back_gap [expr {8.0 * $::site_dbu / $dbu}]
+set pair_width [expr {2 * $regfile_width + $decoder_channel + $back_gap}]
 
 # East columns
 # The trajectory pair ends one channel short of the keep-out at 90% of the
@@ -110,7 +158,7 @@ set posterior_y [expr {$core_height - $posterior_height}]
 foreach {west east} $posterior k {0 1 2 3} {
   set x [expr {$decoder_x + $k * $pair_width}]
   place_at $west $x $posterior_y MY
-  place_at $east [expr {$x + $regfile_width + $channel}] $posterior_y R0
+  place_at $east [expr {$x + $regfile_width + $decoder_channel}] $posterior_y R0
 }
 
 # Q FIFO row
@@ -120,7 +168,7 @@ set qfifo_height [height_of [lindex $qfifo 0]]
 foreach {west east} [lrange $qfifo 0 5] k {0 1 2} {
   set x [expr {$decoder_x + $k * $pair_width}]
   place_at $west $x $bottom_y MY
-  place_at $east [expr {$x + $regfile_width + $channel}] $bottom_y R0
+  place_at $east [expr {$x + $regfile_width + $decoder_channel}] $bottom_y R0
 }
 
 # The check state brings 521 pins to its 46.8 um edge, nearly twice as dense
@@ -157,7 +205,7 @@ place_at [lindex $trajectory 1] [expr {$trajectory_x + $capture_width + $channel
 set sign_y [expr {$core_height - [height_of [lindex $sign 0]]}]
 place_at [lindex $sign 0] 0.0 $sign_y MY
 place_at [lindex $sign 1] [expr {$regfile_width + $channel}] $sign_y R0
-place_at $iteration_hist [expr {2 * $regfile_width + $channel}] \
+place_at $iteration_hist [expr {2 * $regfile_width + $channel + $back_gap}] \
   [expr {$core_height - [height_of $iteration_hist]}] MY
 
 # Keep-out check

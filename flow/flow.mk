@@ -56,7 +56,8 @@ $(FLOW_RESULTS)/2_floorplan.odb: $(FLOW_RESULTS)/1_synth.odb \
 	$(FLOW_MAKE) do-floorplan
 
 # Global and detailed placement
-$(FLOW_RESULTS)/3_place.odb: $(FLOW_RESULTS)/2_floorplan.odb
+$(FLOW_RESULTS)/3_place.odb: $(FLOW_RESULTS)/2_floorplan.odb \
+    $(addprefix $(FLOW_DIR)/,scan_stitch.tcl port_buffers.tcl)
 	$(FLOW_MAKE) do-place
 
 $(FLOW_RESULTS)/3_place.checked: $(FLOW_RESULTS)/3_place.odb $(FLOW_DIR)/check_place.tcl
@@ -64,7 +65,7 @@ $(FLOW_RESULTS)/3_place.checked: $(FLOW_RESULTS)/3_place.odb $(FLOW_DIR)/check_p
 	touch $@
 
 # Clock tree
-$(FLOW_RESULTS)/4_cts.odb: $(FLOW_RESULTS)/3_place.odb $(FLOW_DIR)/post_cts.tcl | $(FLOW_RESULTS)/3_place.checked
+$(FLOW_RESULTS)/4_cts.odb: $(FLOW_RESULTS)/3_place.odb $(FLOW_DIR)/pre_cts.tcl $(FLOW_DIR)/post_cts.tcl | $(FLOW_RESULTS)/3_place.checked
 	$(FLOW_MAKE) do-cts
 
 # Global route
@@ -81,3 +82,75 @@ $(FLOW_REPORTS)/placement.png: $(FLOW_RESULTS)/3_place.def $(FLOW_DIR)/picture.t
 
 $(FLOW_REPORTS)/congestion.png: $(FLOW_RESULTS)/5_1_grt.def $(FLOW_DIR)/picture.tcl
 	$(FLOW_PICTURE) PICTURE_DEF=$< PICTURE_KIND=congestion PICTURE_FILE=$@ RUN_LOG_NAME_STEM=5_picture
+
+# Detailed route and filler cells
+# The global route is taken as it stands, so the stock do-route, which
+# starts with the global route again, is not used.
+.PHONY: route finish gds def timing scan_test clock_report signoff
+
+route: $(FLOW_RESULTS)/5_route.odb
+
+$(FLOW_RESULTS)/5_route.odb: $(FLOW_RESULTS)/5_1_grt.odb $(FLOW_DIR)/eco_hold.tcl
+	$(FLOW_MAKE) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+
+# Final database, DEF, netlist and parasitics
+finish: $(FLOW_RESULTS)/6_final.def $(FLOW_REPORTS)/final.png
+
+def: $(FLOW_RESULTS)/6_final.def
+
+$(FLOW_RESULTS)/6_final.def: $(FLOW_RESULTS)/5_route.odb
+	$(FLOW_MAKE) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report
+
+# Picture of the routed block
+$(FLOW_REPORTS)/final.png: $(FLOW_RESULTS)/6_final.def $(FLOW_DIR)/picture.tcl
+	$(FLOW_PICTURE) PICTURE_DEF=$< PICTURE_KIND=final PICTURE_FILE=$@ RUN_LOG_NAME_STEM=6_picture
+
+# GDS merged from the final DEF with the cells' and macros' layouts
+gds: $(FLOW_RESULTS)/6_final.gds
+
+$(FLOW_RESULTS)/6_final.gds: $(FLOW_RESULTS)/6_final.def
+	$(FLOW_MAKE) do-gds
+
+# Netlists written from the layout
+$(FLOW_RESULTS)/%.v: $(FLOW_RESULTS)/%.odb $(FLOW_DIR)/write_netlist.tcl
+	$(FLOW_MAKE) run RUN_SCRIPT=$(FLOW_DIR)/write_netlist.tcl FLOW_STAGE=$* RUN_LOG_NAME_STEM=$*_netlist
+
+# The final netlist comes with the final DEF.
+$(FLOW_RESULTS)/6_final.v: $(FLOW_RESULTS)/6_final.def ;
+
+# Scan shift simulation on a netlist from the layout
+SCAN_STAGE ?= 6_final
+SCAN_VERILATOR ?= verilator
+SCAN_LIBERTY = $(wildcard $(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_*_LVT_SS_nldm_2*) \
+  $(wildcard $(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_*_SLVT_SS_nldm_2*)
+
+scan_test: $(FLOW_RESULTS)/$(SCAN_STAGE).v
+	python3 $(FLOW_ROOT)/scripts/scan_shift_test.py --netlist $< \
+	  --chains $(FLOW_RESULTS)/scan_chains.txt --liberty $(SCAN_LIBERTY) \
+	  --models $(wildcard $(FLOW_ROOT)/rtl/models/*.sv) \
+	  --verilator "$(SCAN_VERILATOR)" --work $(FLOW_ROOT)/build/scan_test/$(SCAN_STAGE)
+
+# Setup and hold by clock in both modes
+TIMING_STAGE ?= 6_final
+
+timing: $(FLOW_RESULTS)/$(TIMING_STAGE).odb
+	for mode in func shift; do \
+	  $(FLOW_MAKE) run RUN_SCRIPT=$(FLOW_DIR)/timing_report.tcl TIMING_STAGE=$(TIMING_STAGE) \
+	    TIMING_SDC=$(FLOW_ROOT)/constraints/imm_$$mode.sdc RUN_LOG_NAME_STEM=$(TIMING_STAGE)_timing_$$mode || exit 1; \
+	done
+
+# Clock skew and insertion delay on the final database
+clock_report: $(FLOW_RESULTS)/6_final.def
+	$(FLOW_MAKE) run RUN_SCRIPT=$(FLOW_ROOT)/scripts/clock_report.tcl \
+	  CLOCK_STAGE=6_final RUN_LOG_NAME_STEM=6_clock_report
+
+# Sign-off from the sources: everything is rebuilt to GDS first. The
+# project's own checks run even where the sign-off command fails, and any
+# failure fails the target.
+signoff: views gds $(FLOW_RESULTS)/6_final.v
+	status=0; \
+	$(SIGNOFF) run signoff/imm.toml --out build/signoff/imm || status=1; \
+	$(MAKE) --no-print-directory scan_test || status=1; \
+	$(MAKE) --no-print-directory clock_report || status=1; \
+	$(MAKE) --no-print-directory check_floorplan || status=1; \
+	exit $$status

@@ -29,10 +29,9 @@ foreach inst [$block getInsts] {
   lappend flops [list [$inst getName] "SDF${edge}x${drive}${flavor}"]
 }
 
-# Scan inputs are tied low until the chains are stitched after placement.
-# One tie cell serves 32 flops of neighbouring names. Repair after global
-# placement may still give each input a tie cell of its own (about 16,000
-# cells), and stitching removes them all.
+# Scan inputs are tied low until the chains are stitched after the first
+# global placement (scan_stitch.tcl), which removes these tie cells. One tie
+# cell serves 32 flops of neighbouring names.
 set tie_master [$db findMaster [lindex $::env(TIELO_CELL_AND_PORT) 0]]
 set tie_port [lindex $::env(TIELO_CELL_AND_PORT) 1]
 set tie_net NULL

@@ -172,8 +172,10 @@ Every port is timed with a BUFx2 driver and a 4 fF load.
 
 The module header lists the ports in this order: clocks and resets, ``llr_*``,
 ``dec_*``, ``s_axi_*``, ``irq`` and ``status_*``, then ``scan_*``. In functional
-mode ``scan_en`` and ``scan_mode`` must be held at 0. ``scan_out`` is driven 0
-by the RTL, and the chains are stitched in layout.
+mode ``scan_en`` and ``scan_mode`` must be held at 0. The RTL drives ``scan_out``
+with 0, and the chains are stitched in layout, after which each ``scan_out`` bit
+shows the last flop of its chain. Its value in functional mode is therefore not
+specified.
 
 Pin order
 ~~~~~~~~~

@@ -656,6 +656,15 @@ one side. Pairs face each other across a shared pin channel of about 11 um.
 Macros block M1 to M4 only, so M5 to M7 route over them. Signals route on M2 to
 M7.
 
+The first detailed routes changed three of these numbers. The 11 um channels of
+the middle posterior pairs left 892 M4 spacing faults between the pin wires and
+the macros' own M4 supply stripes, so the decoder pairs now face across 16.5 um,
+and the check state, whose edge carries 521 pins, across 16.5 um as well.
+Back-to-back macros stand 8 sites apart, and each register file is shifted by up
+to seven sites so that an M5 track crosses its pins a few nm inside their inner
+end. With these the router leaves no fault. The decoder column is about 22 um
+wider than above, and it still ends west of the trajectory pair.
+
 Rotator band
 ~~~~~~~~~~~~
 

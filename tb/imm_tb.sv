@@ -1177,10 +1177,10 @@ module imm_tb;
     since_fall = int'(core_edge) - core_reset_fall_edge;
     since_rise = int'(core_edge) - core_reset_rise_edge;
     if (outputs_live) begin
-      if ($isunknown({irq, status_busy, status_capture, status_error, scan_out}))
-        fail("an interrupt, status or scan output is unknown");
-      if (scan_out !== 8'h00)
-        fail($sformatf("scan_out is 0x%h in functional mode", scan_out));
+      // scan_out shows the chains' last flops once they are stitched, so it is
+      // not checked in functional mode
+      if ($isunknown({irq, status_busy, status_capture, status_error}))
+        fail("an interrupt or status output is unknown");
     end
 
     // Core reset: all four outputs low

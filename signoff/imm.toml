@@ -52,6 +52,18 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and stitched after the first global placement"
 
+# the lockup latch where chain 7 passes from core_clk to axi_clk flops
+[[allow]]
+what = "latch"
+names = ["scan_lockup_7"]
+reason = "lockup latch of scan chain 7, open while core_clk is low, between its core_clk and axi_clk parts"
+
+# byte lanes of the word address
+[[allow]]
+what = "unread_input"
+names = ["s_axi_araddr[0]", "s_axi_araddr[1]", "s_axi_awaddr[0]", "s_axi_awaddr[1]"]
+reason = "registers are word aligned and the interface specification ignores address bits 1 and 0"
+
 # asynchronous reset pins
 [[crossing]]
 scheme = "synchroniser"

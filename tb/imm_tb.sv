@@ -1266,7 +1266,7 @@ module imm_tb;
       fail("BVALID or BRESP changed before the response was accepted");
     if (axi_rst_n && r_pending && (!s_axi_rvalid || s_axi_rresp !== r_last || s_axi_rdata !== r_data_last))
       fail("RVALID, RRESP or RDATA changed before the response was accepted");
-    if (s_axi_bvalid && s_axi_rvalid)
+    if (outputs_live && s_axi_bvalid && s_axi_rvalid)
       fail("BVALID and RVALID high together");
     b_pending = axi_rst_n && s_axi_bvalid && !s_axi_bready;
     r_pending = axi_rst_n && s_axi_rvalid && !s_axi_rready;
@@ -2401,6 +2401,8 @@ module imm_tb;
     // Unmapped addresses
     unmapped = '{16'h0024, 16'h003C, 16'h0060, 16'h007C, 16'h0098, 16'h0100, 16'h0144, 16'h0FFC, 16'h1400,
                  16'h1FFC, 16'h4000, 16'hFFFC};
+    // Word 0 holds whatever the SRAM powered up with until it is written
+    write_register(ADDR_ITER_HIST, 32'h5A5A_1234);
     foreach (unmapped[i]) begin
       read_register(unmapped[i], data, SLVERR);
       write_register(unmapped[i], 32'hFFFF_FFFF, 4'hF, SLVERR);

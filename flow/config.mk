@@ -59,6 +59,10 @@ export MACRO_ROWS_HALO_Y   = 1.08
 
 # Placement
 export PLACE_DENSITY = 0.55
+# Routing and the hold ECO add to the estimated slew: 22 scan enable and
+# buffer pins ended at 0.33 ns against the 0.32 ns limit, so repair aims 20%
+# under it.
+export SLEW_MARGIN = 20
 export TIE_SEPARATION = 5
 # Chains are stitched by location once the cells have a first place.
 export POST_GLOBAL_PLACE_TCL = $(FLOW_SCRIPTS)/scan_stitch.tcl

@@ -48,7 +48,10 @@ add_pdn_stripe -grid core -layer M9 -width $mesh_width -spacing [expr {$mesh_pit
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
-add_pdn_connect -grid core -layers {M5 M8} -cut_pitch 0.078
+# A full-width stack from M5 to M8 leaves a 1.5 um M6 piece in it, wider than
+# M6 may be (M6.W.2), and V7 without its M7 enclosure. Six rows keep the piece
+# narrow.
+add_pdn_connect -grid core -layers {M5 M8} -cut_pitch 0.078 -max_rows 6
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 
 # Macros

@@ -19,6 +19,14 @@ sdc = ["constraints/imm_func.sdc"]
 name = "shift"
 sdc = ["constraints/imm_shift.sdc"]
 
+# scan ports in functional mode carry no data; the constraints time them
+# like the status outputs so that no port is left without a clock
+[[timing.port]]
+name = "scan_*"
+modes = ["func"]
+input_ns = [0.0, 0.5]
+output_ns = [0.0, 0.5]
+
 # SRAM macros: our own models; power views without the kit's energy tables
 [[macro]]
 name = "fakeram_256x128"

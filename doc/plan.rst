@@ -220,10 +220,14 @@ failure and has no read-out.
 This is the main decoder's own rule, so the monitor bins what that decoder
 would do. Note its effect: a pass whose state becomes a codeword during
 iteration i, with sign changes in that iteration, converges only at i + 1. For
-example, an input with one wrong hard decision that iteration 1 corrects has
-u = 3 in iteration 1 (the three checks of the wrong bit) and converges after 2
-iterations. It adds 1 to iteration bin 2 and to trajectory bins 2 (iteration 1)
-and 0 (iteration 2). With MAX_ITER = 1 the same input is a failure.
+example, an input with one weak wrong hard decision has u = 1 in iteration 1:
+the first layer that reads the wrong bit sees one odd row and corrects the
+bit, so the two later layers with a check on that bit read it already right.
+The sign change makes the pass converge only after 2 iterations. It adds 1 to
+iteration bin 2 and to trajectory bins 1 (iteration 1) and 0 (iteration 2).
+With MAX_ITER = 1 the same input is a failure. (The reference model gives
+these figures for a wrong bit of magnitude 3 among clean LLRs of magnitude
+20, at scale 8 and clip 31.)
 
 A converged pass is compared with the main decoder's decisions during read-out,
 and any bit that differs makes it a miscorrection.

@@ -86,7 +86,7 @@ $(FLOW_REPORTS)/congestion.png: $(FLOW_RESULTS)/5_1_grt.def $(FLOW_DIR)/picture.
 # Detailed route and filler cells
 # The global route is taken as it stands, so the stock do-route, which
 # starts with the global route again, is not used.
-.PHONY: route finish gds def timing scan_test clock_report signoff
+.PHONY: route finish gds def timing scan_test clock_report own_check_faults signoff
 
 route: $(FLOW_RESULTS)/5_route.odb
 
@@ -144,6 +144,22 @@ clock_report: $(FLOW_RESULTS)/6_final.def
 	$(FLOW_MAKE) run RUN_SCRIPT=$(FLOW_ROOT)/scripts/clock_report.tcl \
 	  CLOCK_STAGE=6_final RUN_LOG_NAME_STEM=6_clock_report
 
+# The project's own layout checks, each shown to fail on a broken copy of
+# its input (scripts/own_check_faults.py)
+FAULT_WORK = $(FLOW_ROOT)/build/own_check_faults
+
+own_check_faults: $(FLOW_RESULTS)/3_place.def $(FLOW_RESULTS)/2_floorplan.def $(FLOW_RESULTS)/6_final.def \
+  $(FLOW_RESULTS)/$(SCAN_STAGE).v
+	python3 $(FLOW_ROOT)/scripts/own_check_faults.py floorplan --work $(FAULT_WORK) \
+	  --placed-def $(FLOW_RESULTS)/3_place.def --floorplan-def $(FLOW_RESULTS)/2_floorplan.def \
+	  --config $(FLOW_DIR)/config.mk
+	python3 $(FLOW_ROOT)/scripts/own_check_faults.py clock --work $(FAULT_WORK) \
+	  --results $(FLOW_RESULTS) --flow-make "$(FLOW_MAKE)"
+	python3 $(FLOW_ROOT)/scripts/own_check_faults.py scan --work $(FAULT_WORK) \
+	  --netlist $(FLOW_RESULTS)/$(SCAN_STAGE).v --chains $(FLOW_RESULTS)/scan_chains.txt \
+	  --liberty $(SCAN_LIBERTY) --models $(wildcard $(FLOW_ROOT)/rtl/models/*.sv) \
+	  --verilator "$(SCAN_VERILATOR)"
+
 # Sign-off from the sources: everything is rebuilt to GDS first. The
 # project's own checks run even where the sign-off command fails, and any
 # failure fails the target.
@@ -153,4 +169,5 @@ signoff: views gds $(FLOW_RESULTS)/6_final.v
 	$(MAKE) --no-print-directory scan_test || status=1; \
 	$(MAKE) --no-print-directory clock_report || status=1; \
 	$(MAKE) --no-print-directory check_floorplan || status=1; \
+	$(MAKE) --no-print-directory own_check_faults || status=1; \
 	exit $$status

@@ -1,0 +1,177 @@
+#!/usr/bin/env python3
+"""Show that the project's own layout checks fail on broken inputs.
+
+Each case writes a broken copy of a layout file, runs the check on it, and
+passes only when the check fails for the reason the case names. The check
+is first run on the unbroken file, which must pass, so that a check that
+fails on everything is caught too.
+
+  floorplan  check_floorplan.py on a placed DEF: a macro moved into the east
+             tenth, two south pins swapped, and every cell made SLVT
+  clock      clock_report.tcl on the final database: axi_clk's root net
+             loaded so that its tree lands late
+  scan       scan_shift_test.py on the final netlist: the middle scan flop's
+             scan input tied low (the unbroken netlist is run by make scan_test)
+"""
+
+import argparse
+import os
+import re
+import shutil
+import subprocess
+import sys
+from pathlib import Path
+
+ROOT = Path(__file__).resolve().parent.parent
+
+
+def fail(message):
+    print(f"FAULT CHECK FAILED: {message}")
+    sys.exit(1)
+
+
+def run(command, log, env=None):
+    with open(log, "w") as out:
+        result = subprocess.run(command, stdout=out, stderr=subprocess.STDOUT, env=env)
+    return result.returncode, Path(log).read_text()
+
+
+def expect(name, code, text, expected_code_zero, pattern):
+    if expected_code_zero:
+        if code != 0:
+            fail(f"{name}: the check fails on the unbroken input (exit {code})")
+        print(f"ok   {name}: passes on the unbroken input")
+        return
+    if code == 0:
+        fail(f"{name}: the check passed a broken input")
+    if not re.search(pattern, text):
+        fail(f"{name}: the check failed, but not with /{pattern}/")
+    print(f"ok   {name}: fails as expected (/{pattern}/)")
+
+
+# Floorplan check
+
+def move_macro_east(text):
+    die = re.search(r"DIEAREA \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)", text)
+    east = int(die.group(3))
+    match = re.search(r"(-\s+\S+\s+fakeregfile_\S+\s+\+\s+(?:PLACED|FIXED)\s*\(\s*)(-?\d+)(\s+-?\d+\s*\))", text)
+    if not match:
+        fail("no register-file macro in the DEF")
+    x = east - east // 20
+    return text[:match.start(2)] + str(x) + text[match.end(2):]
+
+
+def swap_south_pins(text):
+    pin = r"(-\s+{}\s+\+\s+NET[^;]*?\+\s+(?:PLACED|FIXED)\s*\(\s*)(-?\d+)"
+    first = re.search(pin.format("llr_valid"), text)
+    second = re.search(pin.format("llr_sof"), text)
+    if not first or not second:
+        fail("pins llr_valid and llr_sof not found placed in the DEF")
+    a, b = first.group(2), second.group(2)
+    spans = sorted([(first.start(2), first.end(2), b), (second.start(2), second.end(2), a)], reverse=True)
+    for start, end, value in spans:
+        text = text[:start] + value + text[end:]
+    return text
+
+
+def make_slvt(text):
+    return re.sub(r"(-\s+\S+\s+\w+_ASAP7_75t_)[LR](\s)", r"\1SL\2", text)
+
+
+def floorplan_cases(args, work):
+    checker = [sys.executable, str(ROOT / "scripts" / "check_floorplan.py"),
+               "--floorplan-def", args.floorplan_def, "--config", args.config]
+    code, text = run(checker + ["--def", args.placed_def], work / "floorplan_good.log")
+    expect("floorplan", code, text, True, "")
+    placed = Path(args.placed_def).read_text()
+    cases = [
+        ("floorplan/macro-east", move_macro_east, r"east"),
+        ("floorplan/pin-order", swap_south_pins, r"order"),
+        ("floorplan/slvt", make_slvt, r"SLVT"),
+    ]
+    for name, breaker, pattern in cases:
+        broken = work / (name.split("/")[1] + ".def")
+        broken.write_text(breaker(placed))
+        code, text = run(checker + ["--def", str(broken)], work / (broken.stem + ".log"))
+        expect(name, code, text, False, pattern)
+
+
+# Clock report
+
+def clock_cases(args, work):
+    results = Path(args.results)
+    stage = "6_final"
+    broken_stage = "6_fault_clock"
+    for suffix in (".odb", ".spef"):
+        source = results / (stage + suffix)
+        if not source.exists():
+            fail(f"{source} is missing")
+    env = dict(os.environ)
+    command = args.flow_make.split() + ["run", f"RUN_SCRIPT={ROOT}/scripts/clock_report.tcl",
+                                        f"CLOCK_STAGE={stage}", "RUN_LOG_NAME_STEM=fault_clock_good"]
+    code, text = run(command, work / "clock_good.log", env)
+    expect("clock", code, text, True, "")
+    # The broken copy: the same layout, with axi_clk arriving at its pin with
+    # a slow edge and 60 fF more on the net it drives, which delays that
+    # whole tree.
+    shutil.copy(results / (stage + ".odb"), results / (broken_stage + ".odb"))
+    shutil.copy(results / (stage + ".spef"), results / (broken_stage + ".spef"))
+    sdc = (results / (stage + ".sdc")).read_text()
+    sdc += "\nset_input_transition 400 [get_ports axi_clk]\n"
+    sdc += "set_load 60 [get_nets -of_objects [get_ports axi_clk]]\n"
+    (results / (broken_stage + ".sdc")).write_text(sdc)
+    command = args.flow_make.split() + ["run", f"RUN_SCRIPT={ROOT}/scripts/clock_report.tcl",
+                                        f"CLOCK_STAGE={broken_stage}", "RUN_LOG_NAME_STEM=fault_clock"]
+    code, text = run(command, work / "clock_fault.log", env)
+    for suffix in (".odb", ".spef", ".sdc"):
+        (results / (broken_stage + suffix)).unlink()
+    expect("clock/axi-tree-late", code, text, False, r"trees are over")
+
+
+# Scan shift test
+
+def break_chain(netlist):
+    text = Path(netlist).read_text()
+    # The middle one of the netlist's scan-input connections: whichever chain
+    # it lies in then shifts in zeros from that flop on.
+    connections = list(re.finditer(r"\.SI\(([^()]+)\)", text))
+    if not connections:
+        fail("no .SI connection in the netlist")
+    target = connections[len(connections) // 2]
+    return text[:target.start(1)] + "1'b0" + text[target.end(1):]
+
+
+def scan_cases(args, work):
+    tester = [sys.executable, str(ROOT / "scripts" / "scan_shift_test.py"),
+              "--chains", args.chains, "--liberty", *args.liberty, "--models", *args.models,
+              "--verilator", args.verilator]
+    broken = work / "scan_fault.v"
+    broken.write_text(break_chain(args.netlist))
+    code, text = run(tester + ["--netlist", str(broken), "--work", str(work / "scan_fault")],
+                     work / "scan_fault.log")
+    expect("scan/si-tied-low", code, text, False, r"chains? shift wrongly")
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__, formatter_class=argparse.RawDescriptionHelpFormatter)
+    parser.add_argument("case", choices=["floorplan", "clock", "scan"])
+    parser.add_argument("--work", required=True)
+    parser.add_argument("--placed-def")
+    parser.add_argument("--floorplan-def")
+    parser.add_argument("--config")
+    parser.add_argument("--results", help="flow results folder (clock)")
+    parser.add_argument("--flow-make", help="command that runs a script in the stock flow (clock)")
+    parser.add_argument("--netlist")
+    parser.add_argument("--chains")
+    parser.add_argument("--liberty", nargs="*", default=[])
+    parser.add_argument("--models", nargs="*", default=[])
+    parser.add_argument("--verilator", default="verilator")
+    args = parser.parse_args()
+    work = Path(args.work)
+    work.mkdir(parents=True, exist_ok=True)
+    {"floorplan": floorplan_cases, "clock": clock_cases, "scan": scan_cases}[args.case](args, work)
+    print(f"FAULT CHECK PASS: {args.case}")
+
+
+if __name__ == "__main__":
+    main()

@@ -3,3 +3,4 @@ run,date,commit,stage reached,setup WNS core_clk ps,setup WNS axi_clk ps,setup T
 002,2026-12-21,da6e37e,global route,+90.4 (placement),+396.0 (placement),0,-20.3 (placement; ideal clocks),48 tracks over adjusted capacity on 42 edges; none over real capacity,n/a,55262,42.2 (floorplan) / 45.2 (global route),82004 placed (8711 taps; 17476 ties) / 89507 routed,runs/002_first_placement.rst
 003,2026-12-21,3b0f740,bench and mutants,n/a,n/a,n/a,n/a,n/a,n/a,n/a,n/a,n/a,runs/003_bench_and_mutants.rst
 004,2026-12-21,907f2e6,GDS and full sign-off (FAIL),+80.5 (func SS; all clocks),n/a,0,+8.4 (FF),none,0 (router); DRC 254 markers in 2 rules,55262,44.96 (routed),71803 routed standard cells,runs/004_first_full_signoff.rst
+005,2026-12-21,f87a254 (layout) / 1898bfb (sign-off),GDS and full sign-off (second run: SIGNOFF PASS),+72.4 (func SS),+290.1 (func SS),0,+8.0 (FF),"none over real capacity; 10 tracks over adjusted capacity on 10 edges",0 (router); DRC 0 judged markers,55262,42.2 (floorplan) / 42.8 (placed) / 44.7 (routed),51884 synthesized / 57006 placed / 70602 routed standard cells,runs/005_full_signoff.rst

@@ -97,7 +97,7 @@ Runs named ``test=...`` are testbench runs. The others are runs of the flow.
      - medium
      - The project's sign-off configuration declares core_clk and axi_clk as
        related clocks.
-     - first full sign-off run (crossings)
+     - full sign-off, runs 004 and 005 (crossings)
    * - R10
      - The cell ceiling of 100,000 lets through a netlist twice the estimate,
        so a memory wrapper synthesized into flops would pass.
@@ -105,21 +105,21 @@ Runs named ``test=...`` are testbench runs. The others are runs of the flow.
      - None to the ceiling, because synthesis settings alone move the count by
        half. The floorplan check counts the 24 macros, and synthesis reports
        cells by unit.
-     - floorplan check
+     - floorplan check, runs 002 and 005
    * - R11
      - The Q FIFO and the sign macros together need 119 to 130 um of row in a
        116 um decoder column.
      - medium
      - The sign pair moves to the north-west, since every sign word serves all
        lanes, and the Q FIFO row holds its seven macros in about 102 um.
-     - floorplan check (overlap, channels, orientation)
+     - floorplan check (overlap, channels, orientation), runs 002 and 005
    * - R12
      - About 1,200 wires cross the middle of the rotator band, against about
        809 usable tracks in the planned 18.4 um.
      - high
      - The band height is derived from the wire count, about 27 um on M2, M4
        and M6, with long wrap wires allowed on M6 over the posterior row.
-     - first global route (congestion map)
+     - global route, runs 002 and 005 (congestion map in run 002)
    * - R13
      - The kit's macro Liberty carries 2.7 mW a clock pin, and sign-off adds
        the specified macro power on top, up to 183 mW against the 70 mW
@@ -127,14 +127,14 @@ Runs named ``test=...`` are testbench runs. The others are runs of the flow.
      - high
      - The IR and power analysis reads build-time copies of the macro Liberty
        without power tables.
-     - first full sign-off run (power report with macros at 70 mW, IR)
+     - full sign-off, run 005 (power with macros at 70 mW, IR)
    * - R14
      - Full-width M9 pin straps put supply pins in the east strip that the
        outline change removes, which shows as a pin difference on kept edges.
      - medium
      - The M9 pin straps stay in the west 90% of the width, and M8 feeds the
        east strip.
-     - outline change pin comparison (supply pins included)
+     - outline change pin comparison (supply pins included); not run yet
    * - S1
      - A pass could start before its decisions were in. If the decision
        codeword then proves malformed, the slot is freed but the decoder keeps
@@ -169,7 +169,7 @@ Runs named ``test=...`` are testbench runs. The others are runs of the flow.
      - The pin skew is limited to 20 ps, added to the setup and hold uncertainty
        of every path between the clocks in both directions, and stated as a
        chip-level check in the integration requirements.
-     - first full sign-off run (timing between the clocks)
+     - full sign-off, run 005 (timing between the clocks)
    * - S5
      - A clear takes 256 cycles and a trajectory update comes every 216, so
        they always meet. An update that read 1000 before the clear wrote 0

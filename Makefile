@@ -6,6 +6,10 @@ PYTHON ?= python3
 SIGNOFF ?= signoff
 export TMPDIR ?= /tmp
 
+# The stock flow with the ASAP7 platform; the synthesis script reads it too.
+FLOW_HOME ?= /opt/orfs/flow
+export FLOW_HOME
+
 # Unchanged sources keep their recorded dates, so stages follow content.
 KEEP_DATES := $(shell $(PYTHON) scripts/keep_dates.py && echo ok)
 ifneq ($(KEEP_DATES),ok)

@@ -33,8 +33,8 @@ $(SYNTH_DIR)/imm.v: tools/synth.tcl tools/cells_by_unit.py constraints/imm_func.
 # Equivalence of the netlist with the RTL
 # The checker refuses inputs in its working folder and paths through links,
 # so it runs in the real folder with its inputs in in/ below it.
-.PHONY: eqcheck
-eqcheck: $(EQCHECK_DIR)/passed
+.PHONY: equiv
+equiv: $(EQCHECK_DIR)/passed
 
 $(EQCHECK_DIR)/passed: $(SYNTH_DIR)/imm.v tools/eqcheck.yaml
 	rm -rf $(EQCHECK_DIR) && mkdir -p $(EQCHECK_DIR)/in

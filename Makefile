@@ -48,7 +48,7 @@ early: views $(FLOW_RESULTS)/3_place.def
 	$(SIGNOFF) run signoff/imm.toml --early $(FLOW_RESULTS)/3_place.def --out build/signoff/early
 
 # Continuous integration
-ci: code-check test xcheck bench synth eqcheck place check_floorplan early
+ci: code-check test xcheck bench synth equiv place check_floorplan early
 
 clean:
 	rm -rf build/*

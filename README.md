@@ -73,7 +73,7 @@ Known weaknesses, listed with their runs:
   16,373 registers; the other four (layer parity bits of the syndrome check)
   showed no difference in 64 random runs of 20,000 cycles but are not proved
   by that check. The equivalence proof of the synthesized netlist with the
-  RTL in CI (`make eqcheck`) ends equivalent.
+  RTL in CI (`make equiv`) ends equivalent.
 
 ### RTL freeze
 
@@ -127,7 +127,7 @@ It checks the code tables (`make code-check`), runs the model's tests
 (`make test`), runs the four-state reset check (`make xcheck`), runs the
 sign-off command on the sources, the testbench and its mutants
 (`make bench`), synthesizes (`make synth`), proves the netlist equal to the
-RTL (`make eqcheck`), takes the layout through detailed placement
+RTL (`make equiv`), takes the layout through detailed placement
 (`make place`), holds the placed design to the floorplan and scan targets
 (`make check_floorplan`), and runs the sign-off command's early checks on the
 placed DEF (`make early`).

@@ -81,6 +81,12 @@ figure = "cycles_per_iteration_at_64_lanes"
 value = "bench_cycles_per_iteration * bench_lanes / 64"
 max = 216.0
 
+# outline fixed at RTL freeze: 42% utilization of the frozen netlist gives a
+# die of 336.582 x 170.640 um; the outline change may only make it smaller
+[[goal]]
+figure = "die_area_um2"
+max = 57435.0
+
 # macro power for analysis, on top of a macro Liberty that carries no power of its own
 [power]
 macro_mw.fakeram_256x128 = 4.0

@@ -1,8 +1,9 @@
 Run 001: first synthesis of the full RTL
 ========================================
 
-Commit da6e37e, clean checkout, ``make synth eqcheck`` (8 threads, SS
-corner, LVT and SLVT). This run sets the lane count and the outline.
+Commit da6e37e, clean checkout, synthesis and the equivalence step
+(``make synth equiv``, 8 threads, SS corner, LVT and SLVT). This run sets
+the lane count and the outline.
 
 Cells by unit
 -------------
@@ -38,5 +39,5 @@ Synthesis estimates -118.6 ps at SS on core_clk, before any buffering::
   Endpoint   u_decoder.u_schedule.post_write_address[2]
 
 The path is a fan-out net that placement buffers (run 002 meets it), so the
-RTL was left as it is. The netlist is proved equivalent to the RTL
-(``make eqcheck`` exits 0, 24 macros compared at their pins).
+RTL was left as it is. The equivalence step proves the netlist equal to the
+RTL (``make equiv`` exits 0, 24 macros compared at their pins).

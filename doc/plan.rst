@@ -9,17 +9,18 @@ needed and by how the count of unsatisfied checks fell from one iteration to the
 next. Firmware reads the bins over AXI4-Lite and extrapolates the sector failure
 rate from them. The SoC carries two of these blocks, one per actuator.
 
-The block is flat, in ASAP7, with 24 SRAM macros and about 50,000 standard cells
-once placed. It runs at 1.0 GHz at the SS corner (0.63 V, 100 C), with hold also
-checked at FF. What is visible at the ports and registers is specified in the
+The block is flat, in ASAP7, with 24 SRAM macros and about 52,000 standard cells
+after synthesis. It runs at 1.0 GHz at the SS corner (0.63 V, 100 C), with hold
+also checked at FF. What is visible at the ports and registers is specified in the
 interface specification. This document explains how the design works inside.
 
 .. note::
 
-   The cell counts and the outline below give the plan's estimates next to the
-   figures of the first synthesis and placement (runs 001 and 002 in the run
-   table). Macro timing comes from typical-only Liberty views, so every figure
-   that rests on it is an estimate.
+   The cell counts below give the plan's estimates next to the figures of the
+   first synthesis (run 001 in the run table). The outline, the macro places and
+   the pins are those of the frozen base as signed off in run 005. Macro timing
+   comes from typical-only Liberty views, so every figure that rests on it is an
+   estimate.
 
 The code
 --------
@@ -612,62 +613,102 @@ LANES stays at 64.
      - 45,100
      - 51,932
 
-Utilization counts standard cells, tap cells and macros over the core area. At
-42%, (7,900 + 13,377) / 0.42 gives about 50,660 um2, and a 2:1 rectangle with the
-long edge south gives a core of about 318 x 159 um. The outline is set from the
-measured cell area at the first synthesis, with the scan flops and taps
-included, and fixed at RTL freeze. Run 002 uses a core of 332.26 x 166.32 um
-(55,262 um2), which gives 42.2% at the floorplan and 45.2% after global route.
-The outline change later removes 5% of the width (about 17 um), which raises
-utilization to about 47%.
+Utilization counts standard cells, tap cells and macros over the core area. The
+outline is set from the cell area of the synthesized netlist, with the scan flops
+and taps included, and fixed at RTL freeze. The netlist's 8,373 um2 of cells,
+1,186 um2 more once the 16,274 flops become scan flops, about 270 um2 of taps and
+tie cells and the 13,377 um2 of macros make 23,209 um2. At 42% that needs
+55,260 um2. With 0.054 um sites and 0.27 um rows, a core of 6,153 sites by 616
+rows (332.262 x 166.320 um, 55,262 um2) is the nearest rectangle of about 2:1
+with the long edge south. The die adds 2.16 um on every side (336.582 x
+170.640 um, 57,434 um2). That margin is a multiple of both the row height and the
+M4 pitch, so macros on the row grid also have their M4 pins on tracks.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - outline (run 005)
+     - width x height (um)
+     - area (um2)
+   * - die
+     - 336.582 x 170.640
+     - 57,434
+   * - core, 2.16 um inside the die
+     - 332.262 x 166.320
+     - 55,262
+
+In run 005 the block measures 42.2% at the floorplan, 42.8% after placement and
+44.7% after routing, with 51,884 cells synthesized and 70,602 standard cells
+routed (taps and fill aside). The shrunk revision removes 16.848 um of the width,
+which raises utilization to about 47% (section Shrunk revision).
 
 Arrangement
 ~~~~~~~~~~~
 
+Coordinates are in um from the die's south-west corner. Macros are placed on a
+grid of one site (0.054 um) in x and 2.16 um in y, the least common multiple of
+the row height and the M4 pitch.
+
 .. code-block:: text
 
-     x (um)  0          112                           230           286     318
-      159  +-----------+------------------------------+-------------+-------+
-           | AXI logic,| POST0-7 in four facing pairs | TRJ0  TRJ1  | east  |
-           | SGN0-1    |------------------------------| facing pair | strip,|
-           | pair, ITH | rotator band (about 27 um)   | (y 72..156) | no    |
-      104  +-----------+------------------------------|             | macro |
-           | stress    | lanes 0 to 63, west to east  |-------------|       |
-           | CAP0-2    |------------------------------| check state |       |
-           | (y 16..100| QF0-6 (three pairs and one)  | (y 16..63)  |       |
-       14  +-----------+------------------------------+-------------+       |
-           | first tap register stage, under the tap pins                  |
-        0  +---------------------------------------------------------------+
+   x (um) 0         74.4    110.9                    245.6         290.1 301.2      336.6
+   170.6  +-------------------+------------------------+-------------+-----+----------+
+          | SGN0-1, ITH       | POST0-7, four facing   | TRJ0  TRJ1  |     | east     |
+          | (y 125..168)      | pairs (y 134..168)     | facing pair |     | tenth of |
+          | AXI logic         +------------------------+             |     | the core |
+          |                   | rotator band (26.7 um) |             |     | has no   |
+          +-----------+       +------------------------+-------------+     | macro    |
+          | CAP0-2    |stress | lanes 0 to 63, west    | (cells)           |          |
+          |(y 17..101)|       | to east (60.8 um)      |                   |          |
+          |           |       +-----------------+------+----------+        |          |
+          |           |       | QF0-6, three    | check state     |        |          |
+          |           |       | pairs and one   | (x 237..270,    |        |          |
+          |           |       | (y 17..45)      | y 17..64)       |        |          |
+    17.3  +-----------+-------+-----------------+-----------------+--------+----------+
+          | first tap register stage, under the tap pins                              |
+       0  +---------------------------------------------------------------------------+
 
-The decoder is built as a sandwich in the column from x = 112 to 230 um. The
-posterior row (y about 123 to 157) sits north of the rotator band and the lanes,
-and the Q FIFO row (y 16 to 44) sits south of them. Each posterior pair lies over
-the 16 lanes whose P it holds, so the write-back stays local and only the
-rotator crosses the array. Sixteen lanes take 118 / 4 = 29.5 um, and a facing
-pair of 8.36 um macros with its 11 um pin channel takes 27.7 um, which leaves
-1.8 um between pairs. The seven Q FIFO macros (three facing pairs and one) take
-about 92 um of macro and channel, spread over about 102 um.
+The decoder is built as a sandwich in the column from x = 110.9 to 245.5 um. The
+posterior row (y 133.9 to 167.5 um) sits north of the rotator band and the
+lanes, and the Q FIFO row (y 17.3 to 45.3 um) sits south of them. Each posterior
+pair lies over the 16 lanes whose P it holds, so the write-back stays local and
+only the rotator crosses the array. The pairs repeat every 33.7 um, the width of
+16 lanes: two register files of 8.37 um (8.36 um rounded up to whole sites), a
+16.5 um pin channel and 0.43 um back to back. The seven Q FIFO macros stand as
+three facing pairs under the first three posterior pairs, and the seventh takes
+the west place of the fourth pair and faces the check state.
 
 The sign pair serves all 64 lanes in every word, so it gains nothing from the
-lane column. It sits as a facing pair in the north-west, beside the iteration
-histogram and the AXI logic. The capture buffers (y 16 to 100) face east toward
-the stress logic, which feeds the rotator at the west end of its band. The
-trajectory pair (44.4 um wide with its channel) and the check state (33.25 um)
-fit the 56 um column east of the lanes.
+lane column. It sits as a facing pair at the west end of the north edge, back to
+back with the iteration histogram (x 2.3 to 38.7 um together), beside the AXI
+logic. The capture buffers (x 2.2 to 74.4 um, y 17.3 to 101.3 um) face east
+toward the stress logic, which feeds the rotator at the west end of its band.
+The trajectory pair (x 245.6 to 290.1 um, y 84.2 to 168.2 um) stands east of the
+posterior row, and the check state (x 236.8 to 270.1 um, y 17.3 to 64.1 um) east
+of the Q FIFO row.
+
+The east column is placed from the keep-out inward. No macro may reach east of
+90% of the core width (x = 301.2 um). The trajectory pair ends one 11 um channel
+short of that line, and the four posterior pairs end where the trajectory pair
+starts. Macros along the south edge stand at y = 17.28 um, above the 14 um band
+of the first tap register stage and the 1.08 um macro halo, rounded up to the
+placement grid.
 
 Macros keep R0 or MY and are never rotated, because their pins are M4 stubs on
-one side. Pairs face each other across a shared pin channel of about 11 um.
-Macros block M1 to M4 only, so M5 to M7 route over them. Signals route on M2 to
-M7.
-
-The first detailed routes changed three of these numbers. The 11 um channels of
-the middle posterior pairs left 892 M4 spacing faults between the pin wires and
-the macros' own M4 supply stripes, so the decoder pairs now face across 16.5 um,
-and the check state, whose edge carries 521 pins, across 16.5 um as well.
-Back-to-back macros stand 8 sites apart, and each register file is shifted by up
-to seven sites so that an M5 track crosses its pins a few nm inside their inner
-end. With these the router leaves no fault. The decoder column is about 22 um
-wider than above, and it still ends west of the trajectory pair.
+one side. Pairs face each other across a shared pin channel, which also leaves
+room for the hold buffers at the macro inputs. The channel is 11.0 um for the
+capture buffers, the sign pair and the trajectory pair, and 16.5 um for the
+decoder's pairs and the check state. With 11 um the router left 892 M4 spacing
+faults between the pin wires and the macros' own M4 supply stripes at the middle
+posterior pairs, whose channels also carry the lanes' write-back and read wires.
+The check state gets the wider channel too, because it brings 521 pins to its
+46.8 um edge, nearly twice as dense as a register file. Back-to-back macros
+stand 8 sites apart, because widths rounded up to whole sites would leave only
+10 nm between their obstructions. Each register file is shifted east by up to
+seven sites so that an M5 track crosses its pins a few nm inside their inner
+end, which avoids spacing faults against the macro's M4 supply stripes. Macros
+block M1 to M4 only, so M5 to M7 route over them. Signals route on M2 to M7.
 
 Rotator band
 ~~~~~~~~~~~~
@@ -677,23 +718,25 @@ sends d wires across the middle of the band and d more as wrap wires, so the
 levels with shifts 1, 2, 4, 8 and 16 carry 2 x 31 = 62 wires a bit, and the
 level with shift 32 carries all 64. Over 8 bits that is 8 x 126 = 1,008 wires.
 The stressed LLRs for lanes 32 to 63 add 32 x 6 = 192, so about 1,200 wires
-cross the middle. The horizontal layers give 25.9 tracks per um on M2 (7 tracks a
-270 nm row), 20.8 on M4 and 15.6 on M6, and after the router's 25% reduction
-and the rails about 44 of those 62.3 tracks per um are usable. The band
-therefore needs 1,200 / 44, about 27 um. Long wrap wires on M6 over the posterior
-row can make it shorter. Below the band the lanes have about 52 um of height,
-and with the rotator their cells fill the 118 x 79 um of lanes and band to about
-53%.
+cross the middle. The horizontal layers give 27.8 tracks per um on M2, 20.8 on
+M4 and 15.6 on M6, 64.2 in all. We count 70% of them as free for the rotator,
+after the router's reduction and the rails, which leaves 45 tracks per um, so the
+band needs 1,200 / 45 = 26.7 um. Long wrap wires on M6 over the posterior row
+can make it shorter. Below the band the lanes have 60.8 um of height. In run 005
+the standard cells fill the 134.8 x 86.5 um of lanes and band to 48% after
+placement and 52% after routing (fill and decap cells aside).
 
 Pins and port budgets
 ~~~~~~~~~~~~~~~~~~~~~
 
-Both taps are on the south edge in the main decoder's order, 468 pins in the west
-90% of the edge (about 286 um, so about 0.6 um a pin), on M5. AXI4-Lite (114
-pins) is on the north edge above the AXI logic, on M5. Clocks, resets and scan
-are on the west edge, and ``irq`` and the status outputs at the middle of the
-east edge, on M4. The exact order is in the interface specification, section
-Pin order.
+Both taps are on the south edge in the main decoder's order, 468 pins on M5. They
+stand 13 tracks (0.624 um) apart, from x = 2.17 to 293.58 um, inside the west
+90% of the edge (x = 302.9 um). AXI4-Lite (114 pins) is on the north edge above
+the AXI logic, on M5, 16 tracks (0.768 um) apart from x = 2.17 to 88.96 um.
+Clocks, resets and scan (22 pins) are at the middle of the west edge (y 76.9 to
+93.0 um), and ``irq`` and the three status outputs at the middle of the east edge
+(y 83.82 to 86.12 um), both on M4 with 16 tracks (0.768 um) between pins. The
+exact order is in the interface specification, section Pin order.
 
 .. list-table::
    :header-rows: 1
@@ -739,11 +782,12 @@ Cells are LVT, with SLVT allowed on at most 32% of instances.
 Outline change
 ~~~~~~~~~~~~~~
 
-No macro is placed in the east 10% of the width (east of x = 286 um), and the
-eastern fifth is kept at moderate cell density, so that the strip of 5% can be
-removed by moving cells and buffering. North and south pins and the supply pins
-already lie in the west 90%, and the east pins sit at the middle of their edge,
-so only the east pins move with the edge.
+No macro is placed in the east tenth of the core (east of x = 301.2 um), and
+the eastern fifth of the die (east of x = 269.3 um) is kept at low cell density,
+so that the strip of 5% can be removed by moving cells and buffering. North and
+south pins and the M9 supply straps already lie in the west 90%, and the east
+pins sit at the middle of their edge, so only the east pins move with the edge.
+The change itself is described in section Shrunk revision.
 
 Power grid
 ----------
@@ -753,6 +797,34 @@ macros, and an M8 and M9 mesh. The M9 straps are the block's supply pins. They
 lie in the west 90% of the width, like the signal pins, and M8 carries the supply
 into the east strip, so the outline change leaves every supply pin in place. The
 M4 power stripes of every macro are strapped from M5.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 16 70
+
+   * - layer
+     - direction
+     - straps
+   * - M1, M2
+     - horizontal
+     - 0.018 um rails on every row boundary
+   * - M5
+     - vertical
+     - 0.12 um, a VDD and VSS pair every 5.4 um, full core height
+   * - M6
+     - horizontal
+     - 0.288 um, a VDD and VSS pair every 5.4 um, full core width
+   * - M8
+     - horizontal
+     - 1.6 um, a VDD and VSS pair every 21.6 um in the gaps between the M6
+       pairs, full core width
+   * - M9
+     - vertical
+     - 1.6 um, 14 VDD and 14 VSS alternating every 10.8 um, from x = 3.36 to
+       296.56 um at full core height (the supply pins)
+
+The M5 to M8 via stacks have at most six rows, because a full-width stack leaves
+an M6 piece wider than M6 may be.
 
 Static IR drop must stay within 3% on each rail (about 19 mV at 0.63 V). This is
 the block's share of the chip's drop, counted from its M9 pins. For the analysis
@@ -796,3 +868,108 @@ The kit's macro Liberty has its own clock energy (1.345 pJ an edge, 2.7 mW a clo
 pin at 1 GHz), which the sign-off power would add on top. The analysis therefore
 reads copies of the macro Liberty without power tables, made at build time, so
 the figures above are all the macro power there is.
+
+Shrunk revision
+---------------
+
+After base sign-off the east neighbour, the channel's soft-output detector, grew,
+and the chip plan takes a strip of 5% of the block's width off the east edge, at
+full height. The shrunk revision ``imm_shrink`` is made by an ECO on the routed
+base database. The base RTL, scripts and database stay as they are, so make still
+rebuilds the base, and the shrunk revision has its own sign-off configuration
+with the same limits.
+
+Outline
+~~~~~~~
+
+The strip is 5% of the base die width, 0.05 x 336.582 = 16.829 um, or 311.65
+sites of 0.054 um. We cut whole sites, and the least whole number of sites not
+under 5% is 312, so die and core lose 16.848 um at the east edge and keep their
+height.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 33 33
+
+   * -
+     - base
+     - ``imm_shrink``
+   * - die (um)
+     - 336.582 x 170.640
+     - 319.734 x 170.640
+   * - die area (um2)
+     - 57,434
+     - 54,559.4
+   * - core (um)
+     - 332.262 x 166.320
+     - 315.414 x 166.320
+   * - core sites x rows
+     - 6,153 x 616
+     - 5,841 x 616
+   * - core area (um2)
+     - 55,262
+     - 52,459.7
+   * - east core edge, east die edge (x, um)
+     - 334.422, 336.582
+     - 317.574, 319.734
+   * - utilization after routing
+     - 44.7% (run 005)
+     - about 47%
+
+The cells and macros stay the same, so utilization rises by the ratio of the core
+areas, 55,262 / 52,460 = 1.053. The routed base's 44.7% becomes about 47% before
+the buffers that the ECO adds.
+
+What may move
+~~~~~~~~~~~~~
+
+Only cells and macros east of x = 269.266 um, the eastern fifth of the base die
+(0.8 x 336.582 um), may move, and buffers may be added there. Everything west of
+that line keeps its place and orientation. No macro needs to move. The
+easternmost, the trajectory histogram ``u_histogram.u_traj_hist_1``, ends at
+x = 290.122 um, well inside the new core edge, and the check state, which
+crosses the line by 0.8 um, stays where it is. Cells in the removed strip are
+moved west and legalized inside the eastern fifth.
+
+The netlist must stay equivalent to the frozen one, and only buffers and cell
+sizes may differ.
+
+Pins
+~~~~
+
+North, south and west pins keep their layers and coordinates exactly. The four
+east pins move with the edge to x = 319.734 um and keep layer M4, their y (83.82
+to 86.12 um), their order and their spacing. The ten easternmost tap pins
+(``llr_data[376]`` to ``dec_data[63]``, x = 287.96 to 293.58 um) then lie east of
+90% of the new south edge (287.76 um). They stay where they are, because the
+chip's pin plan holds north and south pins to the base's line from the start.
+
+Grid, rows and taps
+~~~~~~~~~~~~~~~~~~~
+
+The grid's M1, M2, M5, M6 and M8 shapes are cut back to the new core edge. The M9
+pin straps end at x = 296.56 um and stay as they are, so both revisions have the
+same supply pins. Every row ends at the new core edge, the tap cells of the
+removed strip go with it, and a tap cell is placed at each new row end so that
+the east end of every row stays tapped.
+
+Clock tree, routing and timing
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The clock tree is repaired only where its leaves moved, and the rest of both
+trees keeps its buffers and wires. Nets touched by the move are rerouted
+incrementally, and every other net keeps its wires. Timing is repaired in the
+eastern fifth only. The worst slew of the base, 0.319 ns against the 0.32 ns
+limit on a scan-enable pin, is reported for the shrunk revision too and repaired
+in the ECO if it is over.
+
+Checks
+~~~~~~
+
+The floorplan check runs on the shrunk database with the base's lines: tap pins
+west of 302.9 um and macros west of 301.2 um. It reads the core from the shrunk
+database and uses the shrunk revision's utilization target. A pin comparison
+with the base must show no difference on the north, south and west edges,
+supply pins included, and the east pins in the same order, layer and spacing.
+The shrunk database then signs off to the same limits as the base, with the
+south-edge pin order unchanged. Run 009 is the record.

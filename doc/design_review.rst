@@ -5,9 +5,13 @@ The plan was reviewed before design work, from the implementation specification
 and the plan alone. The review worked concrete cases through the plan step by
 step, recomputed its budgets, and kept only faults that a case could show.
 Findings R1 to R14 came from that review. A second
-reading of the corrected plan, again on paper, found cases S1 to S5. Every fix
-below is in the design plan and the interface specification. Later changes to
-the architecture get the same review.
+reading of the corrected plan, again on paper, found cases S1 to S5. The plan
+for the outline change and the hand-off was reviewed the same way. Four of its
+cases held (T1, T3, T4 and T5) and are listed, and case T2 did not hold. The
+fixes of R and S are in the design plan and the interface specification. Those
+of T are in the plan's section Shrunk revision, the integration notes, the
+constraints and the floorplan check. Later changes to the architecture get the
+same review.
 
 Runs named ``test=...`` are testbench runs. The others are runs of the flow.
 
@@ -134,7 +138,8 @@ Runs named ``test=...`` are testbench runs. The others are runs of the flow.
      - medium
      - The M9 pin straps stay in the west 90% of the width, and M8 feeds the
        east strip.
-     - outline change pin comparison (supply pins included); not run yet
+     - pin comparison between the base and the shrunk revision (supply pins
+       included), run 009
    * - S1
      - A pass could start before its decisions were in. If the decision
        codeword then proves malformed, the slot is freed but the decoder keeps
@@ -168,7 +173,7 @@ Runs named ``test=...`` are testbench runs. The others are runs of the flow.
      - medium
      - The pin skew is limited to 20 ps, added to the setup and hold uncertainty
        of every path between the clocks in both directions, and stated as a
-       chip-level check in the integration requirements.
+       chip-level check in the integration notes.
      - full sign-off, run 005 (timing between the clocks)
    * - S5
      - A clear takes 256 cycles and a trajectory update comes every 216, so
@@ -179,3 +184,44 @@ Runs named ``test=...`` are testbench runs. The others are runs of the flow.
        update counts before or after the clear, and never restores an old
        value.
      - ``test=clear`` (clear during updates)
+   * - T1
+     - The timing model's arcs start at the clock pin and contain the clock
+       insertion delay (297 ps at SS and 181 ps at FF for core_clk), while the
+       port budgets count from the mean clock arrival at the block's registers.
+       Compared plainly with the budgets, the model reads about -173 ps of hold
+       on the tap inputs at FF.
+     - high
+     - The model check gives the top's clocks the block's mean insertion delay
+       as latency and does not derate the model a second time. The integration
+       notes state which reference the arcs and the budgets use.
+     - model check, run 008
+   * - T3
+     - The floorplan check cannot pass on the shrunk outline. Ten tap pins lie
+       east of 90% of the new south edge, the trajectory macro reaches past 90%
+       of the new core, utilization is about 47% against the 42% target, and
+       the check reads the core from the frozen settings.
+     - medium
+     - For imm_shrink the check holds pins and macros to the base's lines
+       (302.9 um for tap pins, 301.2 um for macros), reads the core from the
+       shrunk database and takes the shrunk revision's utilization target.
+     - floorplan check on the shrunk database, seen to fail on a broken
+       input, run 009
+   * - T4
+     - A scan-enable pin ends at 0.319 ns of slew against the 0.32 ns limit in
+       run 005. A scan-enable buffer tree would give margin, but it would
+       change the frozen base.
+     - low
+     - None in the base, which stays frozen, and the figure is listed as a
+       known weakness. imm_shrink reports the same figure and repairs it in
+       the ECO if it is over the limit.
+     - electrical check, runs 005 and 009
+   * - T5
+     - Once ``scan_en`` is timed in shift mode instead of held constant, the
+       crossings check searches that mode as well, and the reset synchronizers'
+       crossing entry names the functional mode only, so both reset pins fail.
+     - medium
+     - The same change adds the shift mode to the reset synchronizers' crossing
+       entry and gives ``scan_en`` an input delay in shift. It changes the
+       constraints and the sign-off configuration, not the layout.
+     - timing, crossings, sdc and constrained checks on the base layout,
+       run 007

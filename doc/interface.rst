@@ -662,17 +662,4 @@ running pass and then empties both slots. Both together do both.
 Integration requirements
 ------------------------
 
-* ``core_clk`` and ``axi_clk`` must come from one source, with every ``axi_clk``
-  rising edge on a ``core_clk`` rising edge.
-* The skew between the ``core_clk`` and ``axi_clk`` pins must be at most 20 ps,
-  and the chip must check it. The block adds these 20 ps to the setup and hold
-  uncertainty of every path between the two clocks, in both directions, and its
-  timing model does not contain those internal paths.
-* The taps must carry the main decoder's codeword count as the tag, incremented
-  by one per codeword, so that a restart of the main decoder shows as a tag out
-  of sequence.
-* ``scan_en`` and ``scan_mode`` must be held at 0 in functional mode.
-* The AXI master must share ``axi_rst_n`` or hold its valid signals low while it
-  is asserted.
-* The block's static IR drop limit of 3% a rail is its own share, counted from
-  its M9 supply pins, and the chip grid above it must keep to its own.
+What the chip must provide around the block is given in the integration notes.

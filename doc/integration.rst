@@ -1,0 +1,354 @@
+Uraninite-IMM integration notes
+===============================
+
+Uraninite-IMM is the LDPC iteration-margin monitor of one read channel. It takes
+the main decoder's LLR and decision taps on its south edge, re-decodes one
+codeword in N at up to eight stress settings, and is read by firmware over an
+AXI4-Lite slave on its north edge. The SoC carries two, one per read channel of
+the dual-actuator drive. Each is a flat ASAP7 block with 24 SRAM macros, running
+at 1.0 GHz (``core_clk``) and 500 MHz (``axi_clk``) at the SS corner.
+
+The block is handed off in two revisions, each as a database with its GDS, LEF,
+Liberty at SS, TT and FF, netlist, SPEF, SDC, pin plan and sign-off results. The
+ports and registers are specified in the interface specification, and the design
+in the design plan.
+
+Revisions
+---------
+
+The chip uses the shrunk revision ``imm_shrink``. It is the base with 16.848 um
+removed at the east edge, at full height, to make room for the grown soft-output
+detector east of it. The base is the frozen, signed-off database from which the
+shrink is made by an ECO. Its netlist is equivalent to the shrink's, and it fits
+only a chip plan that still gives the block its full width.
+
+The two revisions differ only at the east edge and in the eastern fifth of the
+base (east of x = 269.266 um). North, south and west pins, the macros and the
+supply pins are at the same places in both. The design plan, section Shrunk
+revision, describes the change.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 33 33
+
+   * -
+     - base
+     - ``imm_shrink``
+   * - die (um)
+     - 336.582 x 170.640
+     - 319.734 x 170.640
+   * - die area (um2)
+     - 57,434
+     - 54,559.4
+   * - core (um), 2.16 um inside the die
+     - 332.262 x 166.320
+     - 315.414 x 166.320
+   * - east pins (x of the die edge, um)
+     - 336.582
+     - 319.734
+
+The measured figures of the two revisions are below. The column of the shrunk
+revision is filled from its run record, run 009.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - figure
+     - base (run 005)
+     - ``imm_shrink`` (run 009)
+   * - sign-off verdict
+     - SIGNOFF PASS
+     - run 009
+   * - utilization after routing
+     - 44.7%
+     - about 47% expected, run 009
+   * - standard cells routed (taps and fill aside)
+     - 70,602
+     - run 009
+   * - SLVT share of instances
+     - 0.6%
+     - run 009
+   * - setup WNS at SS, core_clk
+     - +72.4 ps
+     - run 009
+   * - setup WNS at SS, axi_clk
+     - +290.1 ps
+     - run 009
+   * - worst hold (FF)
+     - +8.0 ps
+     - run 009
+   * - static IR drop, VDD and VSS
+     - 2.43% and 2.36%
+     - run 009
+   * - power on the workload at TT (macros)
+     - 105.8 mW (71.0 mW)
+     - run 009
+   * - core_clk register skew at SS
+     - 21.9 ps
+     - run 009
+   * - core_clk mean insertion, SS and FF
+     - 297.3 ps and 180.6 ps
+     - run 009
+   * - axi_clk mean insertion, SS and FF
+     - 302.9 ps and 182.6 ps
+     - run 009
+   * - the two trees apart at SS
+     - 5.6 ps
+     - run 009
+   * - worst slew (limit 0.32 ns)
+     - 0.319 ns, a scan-enable pin
+     - run 009
+   * - pin difference with the base on the north, south and west edges
+     - \-
+     - run 009
+
+Pins
+----
+
+Each revision's pin plan is generated from its routed database and handed off
+with its other views, in ``views/REV/`` (REV being ``base`` or ``imm_shrink``).
+It lists every pin with its layer and position, and it is the reference for the
+chip's pin plan. The order of the pins on each edge is given in the interface
+specification, section Pin order. Positions are pin centres in um from the die's
+south-west corner.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 24 8 16 21 21
+
+   * - edge
+     - pins
+     - layer
+     - spacing
+     - base
+     - ``imm_shrink``
+   * - south
+     - 468 tap pins
+     - M5
+     - 0.624 um (13 tracks)
+     - x 2.172 to 293.580
+     - same
+   * - north
+     - 114 AXI4-Lite pins
+     - M5
+     - 0.768 um (16 tracks)
+     - x 2.172 to 88.956
+     - same
+   * - west
+     - 22 clock, reset and scan pins
+     - M4
+     - 0.768 um (16 tracks)
+     - y 76.908 to 93.036
+     - same
+   * - east
+     - ``irq``, ``status_busy``, ``status_capture``, ``status_error``
+     - M4
+     - 0.768 um (16 tracks)
+     - y 83.820 to 86.124 on x = 336.582
+     - y 83.820 to 86.124 on x = 319.734
+
+No north or south pin lies east of x = 302.9 um, which is 90% of the base die's
+width, and the chip's pin plan keeps that line for both revisions. On the shrunk
+die the line no longer falls at 90% of the edge, so the ten easternmost tap pins
+(``llr_data[376]`` to ``dec_data[63]``, x 287.964 to 293.580 um) lie in the east
+tenth of its south edge. The east edge carries only its four pins, near its
+middle, and the west edge only its 22 pins between y = 76.9 and 93.0 um.
+
+Clocks
+------
+
+Both clocks must come from one source. ``axi_clk`` runs at half the rate of
+``core_clk``, and every rising edge of ``axi_clk`` must fall on a rising edge of
+``core_clk`` at the block's pins. Paths between the two clocks are timed inside
+the block as related clocks, with no synchronizers, and have 1 ns from edge to
+edge.
+
+The skew between the ``core_clk`` and ``axi_clk`` pins must be at most 20 ps,
+and the chip must check it in its own timing at every corner, for example by
+reporting both clocks' arrival at the two pins. The block adds these 20 ps to
+the uncertainty of every path between the clocks (setup 80 ps from ``core_clk``
+to ``axi_clk`` and 50 ps the other way, hold 30 ps both ways). Those paths lie
+wholly inside the block, so the timing model does not contain them, and the
+chip's timing cannot see them fail. The pin-skew check is their only guard at
+the chip level.
+
+The chip's clock tree should balance each clock pin as a sink with the block's
+mean insertion delay as its pin delay (see the figures above). The clock then
+reaches the pin that much earlier than the chip's own registers, and the block's
+registers are clocked together with the chip's. The block's port budgets assume
+that reference, as the section Timing models explains.
+
+In scan shift both clocks run at 100 MHz, from the same source and within the
+same 20 ps, because a scan chain passes from ``core_clk`` to ``axi_clk`` flops
+through a lockup latch.
+
+Resets
+------
+
+Each clock domain has an active-low reset port (``core_rst_n``, ``axi_rst_n``),
+asynchronous at the pin and sampled by a two-flop synchronizer on its own clock.
+The other flops take the synchronized reset synchronously, so a reset only takes
+effect while its clock runs. Counting that clock's rising edges from the first
+after the pin changes, the internal reset asserts at edge 2 after the pin falls
+and releases at edge 2 after it rises, and the domain works normally from edge
+3. A reset must therefore be held low for at least three rising edges of its own
+running clock.
+
+The two resets are independent, and either may be asserted alone with the other
+domain running. The interface specification, section Resets, gives what each
+does. At power-up, assert both, start both clocks, and release the resets in
+either order. A core-side register access may return SLVERR until ``core_clk``
+edge 4 after ``core_rst_n`` rises, so firmware should wait that long after the
+core reset before it reads counters or histograms.
+
+The reset pins need no timing at the chip level. Inside the block the wire from
+each pin to its synchronizer is bounded to 1 ns. ``scan_mode`` = 1 holds both
+internal resets inactive, so the reset pins have no effect during scan shift.
+
+Taps and AXI
+------------
+
+Both taps must carry the main decoder's codeword count as the tag, incremented
+by one per codeword, so that a restart of the main decoder shows as a tag out of
+sequence. The AXI master must share ``axi_rst_n`` or hold its valid signals low
+while it is asserted. The port budgets are given in the interface specification,
+section Ports.
+
+Scan
+----
+
+Scan is full. Every flop except the four synchronizer flops is in one of 8
+chains, from ``scan_in[7:0]`` to ``scan_out[7:0]``. Seven chains hold 2,046
+flops and one holds 2,047, so a load takes 2,047 shift cycles, about 20.5 us at
+100 MHz. The chain that holds both domains passes from its ``core_clk`` flops to
+its ``axi_clk`` flops through the lockup latch ``scan_lockup_7``, which is open
+while ``core_clk`` is low.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 16 16 52
+
+   * - mode
+     - ``scan_mode``
+     - ``scan_en``
+     - clocks
+   * - func
+     - 0
+     - 0
+     - ``core_clk`` 1.0 GHz, ``axi_clk`` 500 MHz
+   * - shift
+     - 1
+     - 1 while shifting
+     - both 100 MHz
+
+``scan_en`` and ``scan_mode`` must be held at 0 in functional mode. In shift
+every scan port has 3.0 ns outside the block, and ``scan_en`` is timed as an
+input as well (run 007). In functional mode each ``scan_out`` bit shows the last
+flop of its chain, and its value is not specified.
+
+Power
+-----
+
+The supply pins are 14 VDD and 14 VSS straps on M9, 1.6 um wide, alternating
+every 10.8 um, at full core height (y 2.16 to 168.48 um). The VSS straps are
+centred at x = 4.16 + 21.6k um and the VDD straps at x = 14.96 + 21.6k um, for k
+= 0 to 13, so the straps span x = 3.36 to 296.56 um. They are the same in both
+revisions. M8 carries the supply on into the eastern strip.
+
+The block's static IR drop limit is 3% per rail (about 19 mV at 0.63 V). It is
+the block's own share, computed with ideal supplies on the whole length of every
+M9 strap, and the block measures 2.43% on VDD and 2.36% on VSS (run 005). The
+chip's drop from its supplies to the straps adds to the block's, so the chip
+must keep its own grid within what is left of its total. For example, with a
+total of 5% per rail, the chip's grid may drop at most 2% up to the straps.
+Because the analysis holds every strap at the supply along its whole length, the
+chip should connect each strap along its length, not only at one end.
+
+For power and IR analysis the macros dissipate the specification's figures,
+70 mW in all.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - macro
+     - each (mW)
+     - count
+     - total (mW)
+   * - fakeram_256x128
+     - 4
+     - 5
+     - 20
+   * - fakeram7_64x256
+     - 4
+     - 1
+     - 4
+   * - fakeregfile_128x64
+     - 3
+     - 10
+     - 30
+   * - fakeregfile_64x64
+     - 2
+     - 7
+     - 14
+   * - fakeram7_256x32
+     - 2
+     - 1
+     - 2
+
+The kit's macro Liberty carries its own clock energy (2.7 mW a clock pin at
+1 GHz). A chip analysis that adds the figures above must read the macro Liberty
+without its power tables, or the macro power is counted twice.
+
+Timing models
+-------------
+
+Each revision has a Liberty model at SS, TT and FF. Its arcs start at the clock
+pin, so each contains the block's clock insertion delay (for ``core_clk`` in the
+base, 297.3 ps at SS and 180.6 ps at FF). The port budgets in the interface
+specification count instead from the mean clock arrival at the block's
+registers. The two agree only when the chip's clock reaches the block's pin
+early by that insertion delay. A plain comparison of the model with the budgets,
+with no clock latency, reads about -173 ps of hold on the tap inputs at FF,
+which comes from the insertion delay and is not a fault. The model check of the
+hand-off (run 008) gives the clocks the block's mean insertion as latency.
+
+The model is made with the block's on-chip variation derate (5%), so the chip
+must not derate it again. Hold inside the block was repaired to 5 ps past the FF
+requirement, which covers the few ps that a block loses when it is timed flat in
+its top with the handed-off netlist and SPEF.
+
+The tap inputs go straight into flops, and the AXI, interrupt and status outputs
+come straight from flops, so no port arc passes through an SRAM. The SRAMs have
+typical-only timing views, which the block's own analysis uses at SS and FF with
+a 10% derate. The block's internal timing through the macros rests on those
+views, and its power and IR drop on the specification's macro power, so all
+three are estimates.
+
+Routing over the block
+----------------------
+
+Signals in the block use M2 to M7, with the clock trees on M4 and above. The
+supply uses M1 and M2 rails, M5 and M6 straps and an M8 mesh over the whole
+core, and the M9 pin straps. The chip must not route over the block on M1 to M8.
+It may cross the block on M9 between the straps and east of x = 296.56 um,
+keeping M9's spacing to the straps, and on the layer above M9.
+
+Known weaknesses
+----------------
+
+* The macros are the kit's placeholder SRAMs with typical-only timing views, so
+  timing through them, the macro power and the IR drop are estimates.
+* A scan-enable pin of the base has 0.319 ns of slew against the 0.32 ns limit
+  (run 005). The base stays frozen. ``imm_shrink`` reports the same figure and
+  repairs it in the ECO if it is over (run 009).
+* The kit has one set of RC rules, so the SS and FF models differ in their cells
+  only.
+* The paths between ``core_clk`` and ``axi_clk`` are guarded at the chip level
+  only by the 20 ps pin-skew check.
+* In ``imm_shrink`` ten tap pins lie in the east tenth of the south edge, as
+  described under Pins.
+* The kit has no antenna rules and no device-level LVS deck. LVS traced metal
+  and vias to the cells' pins, and the sign-off DRC deck ran on 123 of the
+  die's 612 windows (run 005).

@@ -18,6 +18,7 @@ endif
 
 include tools/tools.mk
 include flow/flow.mk
+include eco/shrink.mk
 
 # The layout rules name the netlist by its full path.
 $(abspath $(SYNTH_DIR)/imm.v): $(SYNTH_DIR)/imm.v ;

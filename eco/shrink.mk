@@ -1,0 +1,88 @@
+# Outline change of the imm block: an ECO on the routed base database
+
+SHRINK_VARIANT := shrink
+BASE_RESULTS    = $(FLOW_WORK)/results/asap7/imm/base
+SHRINK_RESULTS  = $(FLOW_WORK)/results/asap7/imm/$(SHRINK_VARIANT)
+SHRINK_REPORTS  = $(FLOW_WORK)/reports/asap7/imm/$(SHRINK_VARIANT)
+ECO_DIR        := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
+
+# Outline
+# 5% of the base die's width comes off the east edge, and only the eastern
+# fifth of the base die may change.
+SHRINK_FRACTION     = 0.05
+SHRINK_MOVABLE_FROM = 0.8
+SHRINK_BASE_WIDTH   = 336.582
+
+SHRINK_MAKE = $(MAKE) -j1 --no-print-directory -f $(FLOW_HOME)/Makefile \
+  DESIGN_CONFIG=$(FLOW_DIR)/config.mk \
+  WORK_HOME=$(FLOW_WORK) \
+  FLOW_VARIANT=$(SHRINK_VARIANT) \
+  OPENROAD_EXE=$(OPENROAD_EXE) \
+  SYNTH_NETLIST_FILES=$(abspath $(FLOW_NETLIST)) \
+  SDC_FILE=$(abspath $(FLOW_SDC)) \
+  SHRINK_BASE_DB=$(BASE_RESULTS)/6_final.odb \
+  SHRINK_FRACTION=$(SHRINK_FRACTION) \
+  SHRINK_MOVABLE_FROM=$(SHRINK_MOVABLE_FROM) \
+  SHRINK_BASE_WIDTH=$(SHRINK_BASE_WIDTH)
+
+.PHONY: shrink shrink_gds shrink_timing shrink_scan_test shrink_clock_report shrink_checks signoff_shrink
+
+shrink: $(SHRINK_RESULTS)/6_final.def $(SHRINK_REPORTS)/final.png
+
+shrink_gds: $(SHRINK_RESULTS)/6_final.gds
+
+# Die, rows, taps, pins and grid cut back; cells in the strip moved west
+# The base's final database is its finished GDS's, so that rule builds it.
+$(SHRINK_RESULTS)/7_1_outline.odb: $(BASE_RESULTS)/6_final.def $(ECO_DIR)/outline.tcl
+	mkdir -p $(SHRINK_RESULTS)
+	cp $(BASE_RESULTS)/6_final.sdc $(SHRINK_RESULTS)/7_0_base.sdc
+	cp $(BASE_RESULTS)/scan_chains.txt $(SHRINK_RESULTS)/scan_chains.txt
+	$(SHRINK_MAKE) run RUN_SCRIPT=$(ECO_DIR)/outline.tcl RUN_LOG_NAME_STEM=7_1_outline
+
+# Clock tree repair where its leaves moved
+$(SHRINK_RESULTS)/7_2_clock.odb: $(SHRINK_RESULTS)/7_1_outline.odb $(ECO_DIR)/clock.tcl
+	$(SHRINK_MAKE) run RUN_SCRIPT=$(ECO_DIR)/clock.tcl RUN_LOG_NAME_STEM=7_2_clock
+
+# Incremental route
+$(SHRINK_RESULTS)/7_3_route.odb: $(SHRINK_RESULTS)/7_2_clock.odb $(ECO_DIR)/route.tcl
+	$(SHRINK_MAKE) run RUN_SCRIPT=$(ECO_DIR)/route.tcl RUN_LOG_NAME_STEM=7_3_route
+
+# Timing repair in the eastern fifth
+$(SHRINK_RESULTS)/7_4_repair.odb: $(SHRINK_RESULTS)/7_3_route.odb $(ECO_DIR)/repair.tcl
+	$(SHRINK_MAKE) run RUN_SCRIPT=$(ECO_DIR)/repair.tcl RUN_LOG_NAME_STEM=7_4_repair
+
+# Fill, then the stock final report and GDS merge of the new variant
+$(SHRINK_RESULTS)/6_1_fill.odb: $(SHRINK_RESULTS)/7_4_repair.odb $(ECO_DIR)/finish.tcl
+	$(SHRINK_MAKE) run RUN_SCRIPT=$(ECO_DIR)/finish.tcl RUN_LOG_NAME_STEM=7_5_finish
+	cp $(SHRINK_RESULTS)/7_0_base.sdc $(SHRINK_RESULTS)/6_1_fill.sdc
+	cp $(SHRINK_RESULTS)/7_0_base.sdc $(SHRINK_RESULTS)/6_final.sdc
+
+$(SHRINK_RESULTS)/6_final.def: $(SHRINK_RESULTS)/6_1_fill.odb
+	$(SHRINK_MAKE) do-6_report
+
+$(SHRINK_RESULTS)/6_final.v: $(SHRINK_RESULTS)/6_final.def ;
+
+$(SHRINK_RESULTS)/6_final.gds: $(SHRINK_RESULTS)/6_final.def
+	$(SHRINK_MAKE) do-gds
+
+$(SHRINK_REPORTS)/final.png: $(SHRINK_RESULTS)/6_final.def $(FLOW_DIR)/picture.tcl
+	QT_QPA_PLATFORM=offscreen $(SHRINK_MAKE) run OPENROAD_EXE=$(PICTURE_EXE) \
+	  RUN_SCRIPT=$(FLOW_DIR)/picture.tcl PICTURE_DEF=$< PICTURE_KIND=final \
+	  PICTURE_FILE=$@ RUN_LOG_NAME_STEM=7_picture
+
+# Timing, scan and clock reports of the shrunk block, as for the base
+shrink_timing: $(SHRINK_RESULTS)/6_final.def
+	for mode in func shift; do \
+	  $(SHRINK_MAKE) run RUN_SCRIPT=$(FLOW_DIR)/timing_report.tcl TIMING_STAGE=6_final \
+	    TIMING_SDC=$(FLOW_ROOT)/constraints/imm_$$mode.sdc RUN_LOG_NAME_STEM=6_final_timing_$$mode || exit 1; \
+	done
+
+shrink_scan_test: $(SHRINK_RESULTS)/6_final.v
+	python3 $(FLOW_ROOT)/scripts/scan_shift_test.py --netlist $< \
+	  --chains $(SHRINK_RESULTS)/scan_chains.txt --liberty $(SCAN_LIBERTY) \
+	  --models $(wildcard $(FLOW_ROOT)/rtl/models/*.sv) \
+	  --verilator "$(SCAN_VERILATOR)" --work $(FLOW_ROOT)/build/scan_test/shrink
+
+shrink_clock_report: $(SHRINK_RESULTS)/6_final.def
+	$(SHRINK_MAKE) run RUN_SCRIPT=$(FLOW_ROOT)/scripts/clock_report.tcl \
+	  CLOCK_STAGE=6_final RUN_LOG_NAME_STEM=6_clock_report

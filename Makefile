@@ -19,13 +19,14 @@ endif
 include tools/tools.mk
 include flow/flow.mk
 include eco/shrink.mk
+include flow/handoff.mk
 
 # The layout rules name the netlist by its full path.
 $(abspath $(SYNTH_DIR)/imm.v): $(SYNTH_DIR)/imm.v ;
 
 MACROS := fakeram_256x128 fakeram7_64x256 fakeram7_256x32 fakeregfile_128x64 fakeregfile_64x64
 
-.PHONY: ci test code-check bench early signoff views clean
+.PHONY: ci test code-check bench early signoff views handoff clean
 
 # Code and model
 test:

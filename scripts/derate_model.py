@@ -43,7 +43,7 @@ def main():
     derates = design_derates(args.sdc)
 
     lines = open(args.model).read().split("\n")
-    if not re.match(r"^/\* generated-by: .*\*/$", lines[0]):
+    if not re.match(r"^/\*.*\*/$", lines[0]):
         fail(f"{args.model} does not start with the writer's header")
     out = [f"/* {args.header} */"]
     kind = None
@@ -52,6 +52,11 @@ def main():
     scaled = {"early": 0, "late": 0}
     for number, line in enumerate(lines[1:], 2):
         stripped = line.strip()
+        # The writer's own notes give way to ours.
+        if re.match(r"^/\*.*\*/$", stripped):
+            if "sdf_cond" in stripped:
+                out.append(line[:len(line) - len(line.lstrip())] + "/* Early (hold) arcs carry an sdf_cond; the others are late (setup) arcs. */")
+            continue
         if stripped.startswith("timing()"):
             kind, early = None, False
         elif stripped.startswith("timing_type :"):

@@ -45,9 +45,24 @@ build/kit/%.lib: scripts/macro_power_views.py
 bench: views
 	$(SIGNOFF) run signoff/imm.toml --only lock,design,bench,mutants -j 8 --out build/signoff/bench
 
-# Constraints and taps on the placed layout
+# Constraints and taps on the placed layout, and the shrunk revision's
+# constraints on the synthesized netlist, since CI places only the base
 early: views $(FLOW_RESULTS)/3_place.def
 	$(SIGNOFF) run signoff/imm.toml --early $(FLOW_RESULTS)/3_place.def --out build/signoff/early
+	$(SIGNOFF) run signoff/imm_shrink.toml --early $(SYNTH_DIR)/imm.v --out build/signoff/early_shrink
+
+# Sign-off of both revisions from the sources
+# The base is rebuilt to GDS, the shrunk revision made from it by the ECO,
+# and the hand-off views of both written, since the sign-off holds the
+# committed views to them. Each level is signed off with its own checks,
+# and any failure fails the target.
+signoff: views gds
+	status=0; \
+	$(MAKE) --no-print-directory shrink shrink_gds || status=1; \
+	$(MAKE) --no-print-directory handoff || status=1; \
+	$(MAKE) --no-print-directory signoff_base || status=1; \
+	$(MAKE) --no-print-directory signoff_shrink || status=1; \
+	exit $$status
 
 # Continuous integration
 ci: code-check test xcheck bench synth equiv place check_floorplan early

@@ -25,7 +25,8 @@ SHRINK_MAKE = $(MAKE) -j1 --no-print-directory -f $(FLOW_HOME)/Makefile \
   SHRINK_MOVABLE_FROM=$(SHRINK_MOVABLE_FROM) \
   SHRINK_BASE_WIDTH=$(SHRINK_BASE_WIDTH)
 
-.PHONY: shrink shrink_gds shrink_timing shrink_scan_test shrink_clock_report shrink_checks signoff_shrink
+.PHONY: shrink shrink_gds shrink_timing shrink_scan_test shrink_clock_report shrink_checks \
+  shrink_own_check_faults signoff_shrink
 
 shrink: $(SHRINK_RESULTS)/6_final.def $(SHRINK_REPORTS)/final.png
 
@@ -86,3 +87,31 @@ shrink_scan_test: $(SHRINK_RESULTS)/6_final.v
 shrink_clock_report: $(SHRINK_RESULTS)/6_final.def
 	$(SHRINK_MAKE) run RUN_SCRIPT=$(FLOW_ROOT)/scripts/clock_report.tcl \
 	  CLOCK_STAGE=6_final RUN_LOG_NAME_STEM=6_clock_report
+
+# The shrunk revision's own checks
+# The floorplan check keeps the base's lines for the pins and macros that
+# may not move (90% of the base die and core), reads the core from the rows,
+# and takes the shrunk revision's utilization.
+SHRINK_FLOORPLAN_ARGS = --core-from-rows --utilization-target 47 \
+  --pin-limit-um 302.924 --macro-limit-um 301.196
+
+shrink_checks: $(SHRINK_RESULTS)/6_final.def
+	python3 $(FLOW_ROOT)/scripts/check_shrink.py --base $(BASE_RESULTS)/6_final.def \
+	  --shrunk $(SHRINK_RESULTS)/6_final.def --movable-from $(SHRINK_MOVABLE_FROM)
+	python3 $(FLOW_ROOT)/scripts/check_floorplan.py --def $(SHRINK_RESULTS)/6_final.def \
+	  --config $(FLOW_DIR)/config.mk $(SHRINK_FLOORPLAN_ARGS)
+
+shrink_own_check_faults: $(SHRINK_RESULTS)/6_final.def
+	python3 $(FLOW_ROOT)/scripts/own_check_faults.py shrink --work $(FAULT_WORK) \
+	  --placed-def $(SHRINK_RESULTS)/6_final.def --base-def $(BASE_RESULTS)/6_final.def \
+	  --config $(FLOW_DIR)/config.mk --floorplan-args "$(SHRINK_FLOORPLAN_ARGS)"
+
+# Sign-off of the shrunk revision, with its own checks
+signoff_shrink: views $(SHRINK_RESULTS)/6_final.gds
+	status=0; \
+	$(SIGNOFF) run signoff/imm_shrink.toml --out build/signoff/imm_shrink || status=1; \
+	$(MAKE) --no-print-directory shrink_scan_test || status=1; \
+	$(MAKE) --no-print-directory shrink_clock_report || status=1; \
+	$(MAKE) --no-print-directory shrink_checks || status=1; \
+	$(MAKE) --no-print-directory shrink_own_check_faults || status=1; \
+	exit $$status

@@ -86,7 +86,7 @@ $(FLOW_REPORTS)/congestion.png: $(FLOW_RESULTS)/5_1_grt.def $(FLOW_DIR)/picture.
 # Detailed route and filler cells
 # The global route is taken as it stands, so the stock do-route, which
 # starts with the global route again, is not used.
-.PHONY: route finish gds def timing scan_test clock_report own_check_faults signoff
+.PHONY: route finish gds def timing scan_test clock_report own_check_faults signoff_base
 
 route: $(FLOW_RESULTS)/5_route.odb
 
@@ -160,10 +160,10 @@ own_check_faults: $(FLOW_RESULTS)/3_place.def $(FLOW_RESULTS)/2_floorplan.def $(
 	  --liberty $(SCAN_LIBERTY) --models $(wildcard $(FLOW_ROOT)/rtl/models/*.sv) \
 	  --verilator "$(SCAN_VERILATOR)"
 
-# Sign-off from the sources: everything is rebuilt to GDS first. The
-# project's own checks run even where the sign-off command fails, and any
+# Sign-off of the base from the sources: everything is rebuilt to GDS first.
+# The project's own checks run even where the sign-off command fails, and any
 # failure fails the target.
-signoff: views gds $(FLOW_RESULTS)/6_final.v
+signoff_base: views gds $(FLOW_RESULTS)/6_final.v
 	status=0; \
 	$(SIGNOFF) run signoff/imm.toml --out build/signoff/imm || status=1; \
 	$(MAKE) --no-print-directory scan_test || status=1; \

@@ -46,10 +46,25 @@ def read_sizes(lef_dir):
     for lef in Path(lef_dir).glob("*.lef"):
         text = lef.read_text()
         for name, width, height in re.findall(
-            r"^MACRO (\S+).*?^\s*SIZE ([\d.]+) BY ([\d.]+)", text, re.S | re.M
+            r"^(?:MACRO|SITE) (\S+).*?^\s*SIZE ([\d.]+) BY ([\d.]+)", text, re.S | re.M
         ):
             sizes[name] = (float(width), float(height))
     return sizes
+
+
+def core_of_rows(path, sizes):
+    """Core of a layout as the box around its rows."""
+    text = Path(path).read_text()
+    units = int(re.search(r"UNITS DISTANCE MICRONS (\d+)", text).group(1))
+    rows = re.findall(r"^ROW \S+ (\S+) (-?\d+) (-?\d+) \S+ DO (\d+) BY (\d+) STEP (\d+) (\d+)", text, re.M)
+    if not rows:
+        return None
+    boxes = []
+    for site, x, y, count, _, step, _ in rows:
+        height = sizes[site][1]
+        x, y = int(x) / units, int(y) / units
+        boxes.append((x, y, x + int(count) * int(step) / units, y + height))
+    return [min(b[0] for b in boxes), min(b[1] for b in boxes), max(b[2] for b in boxes), max(b[3] for b in boxes)]
 
 
 def section(text, name):
@@ -115,6 +130,14 @@ def main():
     parser.add_argument("--config", required=True, help="flow settings (config.mk)")
     parser.add_argument("--lef-dir", default=os.path.join(
         os.environ.get("FLOW_HOME", "/opt/orfs/flow"), "platforms/asap7/lef"))
+    # A revision changed by an ECO keeps the base's lines but has its own core
+    parser.add_argument("--core-from-rows", action="store_true",
+                        help="take the core from the layout's rows, not from the flow settings")
+    parser.add_argument("--utilization-target", type=float, default=UTILIZATION_TARGET)
+    parser.add_argument("--pin-limit-um", type=float,
+                        help="east end of the north and south pins (default: 90% of the die)")
+    parser.add_argument("--macro-limit-um", type=float,
+                        help="east end of the macros (default: 90% of the core)")
     args = parser.parse_args()
 
     misses = []
@@ -122,6 +145,12 @@ def main():
     sizes = read_sizes(args.lef_dir)
     die, components, pins, routed_layers = read_def(args.placed)
     core = [float(v) for v in settings["CORE_AREA"].split()]
+    if args.core_from_rows:
+        core = core_of_rows(args.placed, sizes)
+        if core is None:
+            print("MISS: the layout has no rows")
+            print("floorplan check failed")
+            return 1
     core_width = core[2] - core[0]
     core_area = core_width * (core[3] - core[1])
 
@@ -136,8 +165,8 @@ def main():
                and not c["master"].startswith(("FILLER", "DECAP")))
     utilization = 100.0 * used / core_area
     print(f"utilization {utilization:.1f}% of a {core_width:.2f} x {core[3] - core[1]:.2f} um core")
-    if abs(utilization - UTILIZATION_TARGET) > UTILIZATION_TOLERANCE:
-        misses.append(f"utilization {utilization:.1f}%, target {UTILIZATION_TARGET} +- {UTILIZATION_TOLERANCE}")
+    if abs(utilization - args.utilization_target) > UTILIZATION_TOLERANCE:
+        misses.append(f"utilization {utilization:.1f}%, target {args.utilization_target} +- {UTILIZATION_TOLERANCE}")
     if args.floorplan_def:
         used_here = sum(sizes[c["master"]][0] * sizes[c["master"]][1] for c in components
                         if not c["master"].startswith(("FILLER", "DECAP")))
@@ -160,6 +189,8 @@ def main():
             misses.append(f"{found} {master}, expected {count}")
     print(f"{len(macros)} macros")
     east_limit = core[0] + (1.0 - EAST_KEEPOUT) * core_width
+    if args.macro_limit_um is not None:
+        east_limit = args.macro_limit_um
     halo_x = float(settings.get("MACRO_ROWS_HALO_X", 0))
     halo_y = float(settings.get("MACRO_ROWS_HALO_Y", 0))
     boxes = {}
@@ -175,7 +206,7 @@ def main():
         if box[0] < core[0] or box[1] < core[1] or box[2] > core[2] or box[3] > core[3]:
             misses.append(f"{name} lies outside the core")
         if box[2] > east_limit + 1e-6:
-            misses.append(f"{name} reaches x = {box[2]:.2f} um, into the east tenth (from {east_limit:.2f} um)")
+            misses.append(f"{name} reaches x = {box[2]:.2f} um, into the east keep-out (from {east_limit:.2f} um)")
 
     # Keep-outs: macros apart, pin channels clear, no cell in a halo
     names = sorted(boxes)
@@ -211,6 +242,9 @@ def main():
 
     # Pins
     by_side = {"south": [], "north": [], "west": [], "east": []}
+    pin_limit = die[0] + 0.9 * (die[2] - die[0])
+    if args.pin_limit_um is not None:
+        pin_limit = args.pin_limit_um
     for pin in pins:
         distances = {"west": pin["x"] - die[0], "east": die[2] - pin["x"],
                      "south": pin["y"] - die[1], "north": die[3] - pin["y"]}
@@ -221,8 +255,8 @@ def main():
             misses.append(f"pin {pin['name']} belongs to no edge in the plan")
         elif wanted != side:
             misses.append(f"pin {pin['name']} is on the {side} edge, planned {wanted}")
-        if side in ("south", "north") and pin["x"] > die[0] + 0.9 * (die[2] - die[0]):
-            misses.append(f"pin {pin['name']} at x = {pin['x']:.2f} um is beyond 90% of the {side} edge")
+        if side in ("south", "north") and pin["x"] > pin_limit:
+            misses.append(f"pin {pin['name']} at x = {pin['x']:.2f} um is east of {pin_limit:.2f} um on the {side} edge")
     south = [p["name"] for p in sorted(by_side["south"], key=lambda p: p["x"])]
     expected = expected_south_order()
     if south != expected:

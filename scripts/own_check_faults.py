@@ -12,6 +12,11 @@ fails on everything is caught too.
              loaded so that its tree lands late
   scan       scan_shift_test.py on the final netlist: the middle scan flop's
              scan input tied low (the unbroken netlist is run by make scan_test)
+  shrink     check_shrink.py and check_floorplan.py with the shrunk revision's
+             targets on its final DEF: two east pins swapped, a cell west of
+             the eastern fifth moved by a site, a clock buffer resized, a macro
+             moved past the base's macro line, and the rows run out to the
+             base's core edge
 """
 
 import argparse
@@ -152,13 +157,92 @@ def scan_cases(args, work):
     expect("scan/si-tied-low", code, text, False, r"chains? shift wrongly")
 
 
+# Shrunk revision
+
+def swap_east_pins(text):
+    pin = r"(-\s+{}\s+\+\s+NET[^;]*?\+\s+(?:PLACED|FIXED)\s*\(\s*-?\d+\s+)(-?\d+)"
+    first = re.search(pin.format("irq"), text)
+    second = re.search(pin.format("status_busy"), text)
+    if not first or not second:
+        fail("pins irq and status_busy not found placed in the DEF")
+    a, b = first.group(2), second.group(2)
+    spans = sorted([(first.start(2), first.end(2), b), (second.start(2), second.end(2), a)], reverse=True)
+    for start, end, value in spans:
+        text = text[:start] + value + text[end:]
+    return text
+
+
+def move_west_cell(text):
+    # The first logic cell in the west tenth moves one site east.
+    for match in re.finditer(r"-\s+(\S+)\s+(\S+)[^;]*?\+\s+PLACED\s*\(\s*(-?\d+)", text):
+        if match.group(2).startswith(("FILLER", "DECAP", "TAPCELL")) or int(match.group(3)) > 30000:
+            continue
+        return text[:match.start(3)] + str(int(match.group(3)) + 54) + text[match.end(3):]
+    fail("no logic cell in the west tenth of the DEF")
+
+
+def resize_clock_buffer(text):
+    match = re.search(r"(-\s+clkbuf_\S+\s+BUFx)(\d+)(_ASAP7)", text)
+    if not match:
+        fail("no clock buffer in the DEF")
+    size = "8" if match.group(2) != "8" else "10"
+    return text[:match.start(2)] + size + text[match.end(2):]
+
+
+def move_macro_past_line(text):
+    match = re.search(r"(-\s+\S+\s+fakeregfile_\S+\s+\+\s+(?:PLACED|FIXED)\s*\(\s*)(-?\d+)(\s+-?\d+\s*\))", text)
+    if not match:
+        fail("no register-file macro in the DEF")
+    return text[:match.start(2)] + "302000" + text[match.end(2):]
+
+
+def widen_rows(text, base_core_east):
+    # Every row that ends on the new core edge runs on to the base's.
+    rows = list(re.finditer(r"^(ROW \S+ \S+ (-?\d+) -?\d+ \S+ DO )(\d+)( BY 1 STEP (\d+) 0)", text, re.M))
+    east = max(int(m.group(2)) + int(m.group(3)) * int(m.group(5)) for m in rows)
+    for match in reversed(rows):
+        x, count, step = int(match.group(2)), int(match.group(3)), int(match.group(5))
+        if x + count * step == east:
+            text = text[:match.start(3)] + str((base_core_east - x) // step) + text[match.end(3):]
+    return text
+
+
+def shrink_cases(args, work):
+    checker = [sys.executable, str(ROOT / "scripts" / "check_shrink.py"), "--base", args.base_def]
+    code, text = run(checker + ["--shrunk", args.placed_def], work / "shrink_good.log")
+    expect("shrink", code, text, True, "")
+    floorplan = [sys.executable, str(ROOT / "scripts" / "check_floorplan.py"), "--config", args.config,
+                 *args.floorplan_args.split()]
+    code, text = run(floorplan + ["--def", args.placed_def], work / "shrink_floorplan_good.log")
+    expect("shrink/floorplan", code, text, True, "")
+    shrunk = Path(args.placed_def).read_text()
+    base_text = Path(args.base_def).read_text()
+    base_core_east = max(int(m.group(1)) + int(m.group(2)) * int(m.group(3)) for m in re.finditer(
+        r"^ROW \S+ \S+ (-?\d+) -?\d+ \S+ DO (\d+) BY 1 STEP (\d+) 0", base_text, re.M))
+    cases = [
+        ("shrink/east-pin-order", checker, swap_east_pins, r"east pins"),
+        ("shrink/west-cell-moved", checker, move_west_cell, r"changed west of the line"),
+        ("shrink/clock-buffer-resized", checker, resize_clock_buffer, r"clock cell \S+ changed"),
+        ("shrink/macro-past-line", floorplan, move_macro_past_line, r"east keep-out"),
+        ("shrink/rows-to-base-edge", floorplan, lambda t: widen_rows(t, base_core_east), r"utilization"),
+    ]
+    for name, command, breaker, pattern in cases:
+        broken = work / (name.split("/")[1] + ".def")
+        broken.write_text(breaker(shrunk))
+        option = "--shrunk" if command is checker else "--def"
+        code, text = run(command + [option, str(broken)], work / (broken.stem + ".log"))
+        expect(name, code, text, False, pattern)
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__, formatter_class=argparse.RawDescriptionHelpFormatter)
-    parser.add_argument("case", choices=["floorplan", "clock", "scan"])
+    parser.add_argument("case", choices=["floorplan", "clock", "scan", "shrink"])
     parser.add_argument("--work", required=True)
     parser.add_argument("--placed-def")
     parser.add_argument("--floorplan-def")
     parser.add_argument("--config")
+    parser.add_argument("--base-def", help="final DEF of the base (shrink)")
+    parser.add_argument("--floorplan-args", default="", help="floorplan check options of the revision (shrink)")
     parser.add_argument("--results", help="flow results folder (clock)")
     parser.add_argument("--flow-make", help="command that runs a script in the stock flow (clock)")
     parser.add_argument("--netlist")
@@ -169,7 +253,8 @@ def main():
     args = parser.parse_args()
     work = Path(args.work)
     work.mkdir(parents=True, exist_ok=True)
-    {"floorplan": floorplan_cases, "clock": clock_cases, "scan": scan_cases}[args.case](args, work)
+    {"floorplan": floorplan_cases, "clock": clock_cases, "scan": scan_cases,
+     "shrink": shrink_cases}[args.case](args, work)
     print(f"FAULT CHECK PASS: {args.case}")
 
 

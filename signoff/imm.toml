@@ -79,5 +79,12 @@ from = ["core_rst_n", "axi_rst_n"]
 modes = ["func"]
 reason = "each reset pin enters a two-stage synchronizer on its own clock"
 
+# the main bench again, with chip-enable checks bound into the capture
+# buffers and histogram macros, which the main bench may not reach
+[[extra_bench]]
+top = "imm_tb"
+files = ["tb/imm_tb_macro_checks.sv", "tb/imm_tb.sv"]
+plusargs = ["+test=clear", "+test=core_reset"]
+
 [power]
 workload = "test=workload"

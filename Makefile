@@ -41,9 +41,9 @@ views: $(foreach m,$(MACROS),build/kit/$(m).lib)
 build/kit/%.lib: scripts/macro_power_views.py
 	$(PYTHON) scripts/macro_power_views.py --from $(FLOW_HOME)/platforms/asap7/lib/NLDM --to build/kit $*
 
-# Sign-off checks on the sources: the bench and its mutants
+# Sign-off checks on the sources: the bench, its mutants and coverage
 bench: views
-	$(SIGNOFF) run signoff/imm.toml --only lock,design,bench,mutants -j 8 --out build/signoff/bench
+	$(SIGNOFF) run signoff/imm.toml --only lock,design,bench,mutants,coverage -j 8 --out build/signoff/bench
 
 # Constraints and taps on the placed layout, and the shrunk revision's
 # constraints on the synthesized netlist, since CI places only the base

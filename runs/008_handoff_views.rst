@@ -1,11 +1,11 @@
 Run 008: hand-off views of the base revision
 ============================================
 
-Commit ea50ded, on the routed database of run 005. ``make handoff_variant
+Commit 9175a99, on the routed database of run 005. ``make handoff_variant
 FLOW_VARIANT=base`` wrote every hand-off view of the base revision under
 ``build/handoff/base`` and checked them, and ``make handoff_views`` copied the
 abstract, the pin plan and the three timing models into ``views/imm``
-(626f046). A second build from the same database gave byte-identical views.
+(dbaafea). A second build from the same database gave byte-identical views.
 
 Verdict: ``HANDOFF PASS imm``. Every model agrees with the block within 0.6 ps
 at SS, TT and FF, against a bound of 5 ps.

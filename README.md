@@ -45,19 +45,16 @@ Open (not yet started):
 
 Known weaknesses, listed with their runs:
 
-- Two mutants survive the bench (runs 003 and 005), with the scores above
-  the sign-off bars: a capture buffer's chip enable stuck at 1, which adds reads that
-  nothing uses, and an inverted bit of the decoder's read-out word index on
-  the arm taken between read-outs, which reaches only an idle buffer's
-  address and a read select that the compare ignores. No port shows either;
-  run 003 gives the analysis. In one of the bench-only runs of CI
-  (`make bench`, at 0f839d6) a third control mutant survived, which the full
-  runs and the other CI runs set aside by the command's rule for idle RAM
-  pins and unused reads; the same RTL and bench gave both outcomes. It is the
-  histogram's
-  chip-enable compare with the target memory stuck at 1, which enables the
-  other bin memories for reads that nothing uses, while their writes stay
-  gated by the target.
+- One mutant survives the bench (runs 003, 005 and 006), with the scores
+  above the sign-off bars: an inverted bit of the decoder's read-out word
+  index on the arm taken between read-outs, which reaches only an idle
+  buffer's address and a read select that the compare ignores. No port or
+  stated rule shows it; runs 003 and 006 give the analysis. Two more, which
+  only add SRAM reads that nothing uses (a capture buffer's chip enable stuck
+  at 1, and the histogram's chip-enable compare with the target memory stuck
+  at 1), are caught since run 006 by chip-enable checks in an extra bench.
+  The command does not count an extra bench at a release, where the main
+  bench alone scored 96.7% and 90% in run 006.
 - The macros are the kit's placeholder SRAMs with the project's own models.
   Paths through them are timed from typical-only views, and their power is
   the specification's 70 mW, so macro timing, power and IR drop are

@@ -46,11 +46,11 @@ lassign [extract_and_report 7_4_before] worst_setup worst_hold electrical
 
 # Fence
 # Cells west of the eastern fifth and nets wholly inside that part are left
-# as they are. Their status is restored after the repair, so that nothing of
-# this step stays in the database.
+# as they are. Only those without the mark are marked, and the mark is taken
+# off again after the repair, so that the database keeps the base's own.
 set west_cells {}
 foreach inst [$block getInsts] {
-  if {[[$inst getBBox] xMin] < $movable_from} {
+  if {[[$inst getBBox] xMin] < $movable_from && ![$inst isDoNotTouch]} {
     lappend west_cells $inst
   }
 }
@@ -66,7 +66,7 @@ foreach net [$block getNets] {
       break
     }
   }
-  if {!$east && [llength [$net getBTerms]] == 0} {
+  if {!$east && [llength [$net getBTerms]] == 0 && ![$net isDoNotTouch]} {
     lappend west_nets $net
   }
 }

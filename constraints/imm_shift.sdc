@@ -15,10 +15,8 @@ set_clock_uncertainty -from [get_clocks core_clk] -to [get_clocks axi_clk] -hold
 set_clock_uncertainty -from [get_clocks axi_clk] -to [get_clocks core_clk] -hold 30
 
 # Test controls
-# scan_mode holds the synchronized resets inactive during shift.
+# scan_mode holds the synchronized resets inactive during shift and capture.
 set_case_analysis 1 [get_ports scan_mode]
-# Every flop shifts and every clock gate is open.
-set_case_analysis 1 [get_ports scan_en]
 
 # Port drive and load
 set_driving_cell -lib_cell BUFx2_ASAP7_75t_L -pin Y [all_inputs]
@@ -47,6 +45,15 @@ set_input_delay {*}$core_arrival -max 3000 $core_inputs
 set_input_delay {*}$core_arrival -min 0 $core_inputs
 set_output_delay {*}$core_arrival -max 3000 $core_outputs
 set_output_delay {*}$core_arrival -min 0 $core_outputs
+
+# Scan enable
+# scan_en is left free so that shift and capture are both timed at the shift
+# clock. It reaches scan flops and clock gates of both clocks and carries the
+# port budget against each of them.
+set_input_delay {*}$core_arrival -max 3000 [get_ports scan_en]
+set_input_delay {*}$core_arrival -min 0 [get_ports scan_en]
+set_input_delay {*}$axi_arrival -max 3000 -add_delay [get_ports scan_en]
+set_input_delay {*}$axi_arrival -min 0 -add_delay [get_ports scan_en]
 
 # AXI4-Lite
 set axi_inputs [get_ports s_axi_* -filter "direction == input"]

@@ -76,7 +76,7 @@ reason = "registers are word aligned and the interface specification ignores add
 [[crossing]]
 scheme = "synchroniser"
 from = ["core_rst_n", "axi_rst_n"]
-modes = ["func"]
+modes = ["func", "shift"]
 reason = "each reset pin enters a two-stage synchronizer on its own clock"
 
 # the main bench again, with chip-enable checks bound into the capture

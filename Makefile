@@ -4,6 +4,8 @@ SHELL := /bin/bash
 .DEFAULT_GOAL := ci
 PYTHON ?= python3
 SIGNOFF ?= signoff
+# Extra options of the whole sign-off runs, such as --release or --record
+SIGNOFF_FLAGS ?=
 export TMPDIR ?= /tmp
 
 # The stock flow with the ASAP7 platform; the synthesis script reads it too.

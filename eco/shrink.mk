@@ -109,7 +109,7 @@ shrink_own_check_faults: $(SHRINK_RESULTS)/6_final.def
 # Sign-off of the shrunk revision, with its own checks
 signoff_shrink: views $(SHRINK_RESULTS)/6_final.gds
 	status=0; \
-	$(SIGNOFF) run signoff/imm_shrink.toml --out build/signoff/imm_shrink || status=1; \
+	$(SIGNOFF) run signoff/imm_shrink.toml $(SIGNOFF_FLAGS) --out build/signoff/imm_shrink || status=1; \
 	$(MAKE) --no-print-directory shrink_scan_test || status=1; \
 	$(MAKE) --no-print-directory shrink_clock_report || status=1; \
 	$(MAKE) --no-print-directory shrink_checks || status=1; \

@@ -165,7 +165,7 @@ own_check_faults: $(FLOW_RESULTS)/3_place.def $(FLOW_RESULTS)/2_floorplan.def $(
 # failure fails the target.
 signoff_base: views gds $(FLOW_RESULTS)/6_final.v
 	status=0; \
-	$(SIGNOFF) run signoff/imm.toml --out build/signoff/imm || status=1; \
+	$(SIGNOFF) run signoff/imm.toml $(SIGNOFF_FLAGS) --out build/signoff/imm || status=1; \
 	$(MAKE) --no-print-directory scan_test || status=1; \
 	$(MAKE) --no-print-directory clock_report || status=1; \
 	$(MAKE) --no-print-directory check_floorplan || status=1; \

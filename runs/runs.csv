@@ -5,4 +5,5 @@ run,date,commit,stage reached,setup WNS core_clk ps,setup WNS axi_clk ps,setup T
 004,2026-12-21,907f2e6,GDS and full sign-off (FAIL),+80.5 (func SS; all clocks),n/a,0,+8.4 (FF),none,0 (router); DRC 254 markers in 2 rules,55262,44.96 (routed),71803 routed standard cells,runs/004_first_full_signoff.rst
 005,2026-12-21,f87a254 (layout) / 1898bfb (sign-off),GDS and full sign-off (second run: SIGNOFF PASS),+72.4 (func SS),+290.1 (func SS),0,+8.0 (FF),"none over real capacity; 10 tracks over adjusted capacity on 10 edges",0 (router); DRC 0 judged markers,55262,42.2 (floorplan) / 42.8 (placed) / 44.7 (routed),51884 synthesized / 57006 placed / 70602 routed standard cells,runs/005_full_signoff.rst
 006,2026-12-21,a07f356,"bench, coverage and mutants",n/a,n/a,n/a,n/a,n/a,n/a,n/a,n/a,n/a,runs/006_mutant_tests.rst
+007,2026-12-21,f962f4a (constraints) / f87a254 (layout of run 005),"timing, crossings and early checks on the run 005 layout (FAIL: shift hold on scan_en)",+72.4 (func SS),+290.1 (func SS),0,-34.4 (shift SS; scan_en),n/a (layout of run 005),n/a (layout of run 005),55262,n/a,n/a,runs/007_scan_enable_timing.rst
 008,2026-12-21,9175a99,"hand-off views, base revision (HANDOFF PASS; models within 0.6 ps of the block at SS, TT and FF)",n/a,n/a,n/a,n/a,n/a,n/a,n/a,n/a,n/a,runs/008_handoff_views.rst

@@ -18,8 +18,9 @@ Revisions
 
 The chip uses the shrunk revision ``imm_shrink``. It is the base with 16.848 um
 removed at the east edge, at full height, to make room for the grown soft-output
-detector east of it. The base is the frozen, signed-off database from which the
-shrink is made by an ECO. Its netlist is equivalent to the shrink's, and it fits
+detector east of it. The base is the frozen database from which the shrink is
+made by an ECO. It was signed off in run 005, before the shift constraints
+timed ``scan_en``. Its netlist is equivalent to the shrink's, and it fits
 only a chip plan that still gives the block its full width.
 
 The two revisions differ only at the east edge and in the eastern fifth of the
@@ -47,67 +48,72 @@ revision, describes the change.
      - 336.582
      - 319.734
 
-The measured figures of the two revisions are below. The column of the shrunk
-revision is filled from its run record, run 009.
+The measured figures of the two revisions are below, from the whole sign-off
+runs of run 010 on a layout rebuilt from a clean checkout (the base's equal
+those of run 005 but for the shift-mode hold of ``scan_en``, which run 005 did
+not time).
 
 .. list-table::
    :header-rows: 1
    :widths: 40 30 30
 
    * - figure
-     - base (run 005)
-     - ``imm_shrink`` (run 009)
+     - base
+     - ``imm_shrink``
    * - sign-off verdict
-     - SIGNOFF PASS
-     - run 009
+     - SIGNOFF OPEN (``scan_en`` hold in shift mode)
+     - SIGNOFF OPEN (the same item)
    * - utilization after routing
      - 44.7%
-     - about 47% expected, run 009
+     - 47.1%
    * - standard cells routed (taps and fill aside)
      - 70,602
-     - run 009
+     - 70,602
    * - SLVT share of instances
      - 0.6%
-     - run 009
+     - 0.6%
    * - setup WNS at SS, core_clk
      - +72.4 ps
-     - run 009
+     - +72.4 ps
    * - setup WNS at SS, axi_clk
      - +290.1 ps
-     - run 009
-   * - worst hold (FF)
+     - +290.1 ps
+   * - worst hold in functional mode (FF)
      - +8.0 ps
-     - run 009
+     - +8.0 ps
+   * - worst hold in shift mode (SS and FF), ``scan_en``
+     - -34.4 ps and -33.4 ps
+     - -34.4 ps and -33.4 ps
    * - static IR drop, VDD and VSS
      - 2.43% and 2.36%
-     - run 009
+     - 2.43% and 2.35%
    * - power on the workload at TT (macros)
      - 105.8 mW (71.0 mW)
-     - run 009
+     - 105.8 mW (71.0 mW)
    * - core_clk register skew at SS
      - 21.9 ps
-     - run 009
+     - 21.9 ps
    * - core_clk mean insertion, SS and FF
      - 297.3 ps and 180.6 ps
-     - run 009
+     - 297.3 ps and 180.6 ps
    * - axi_clk mean insertion, SS and FF
      - 302.9 ps and 182.6 ps
-     - run 009
+     - 302.9 ps and 182.6 ps
    * - the two trees apart at SS
      - 5.6 ps
-     - run 009
+     - 5.6 ps
    * - worst slew (limit 0.32 ns)
-     - 0.319 ns, a scan-enable pin
-     - run 009
+     - 0.3188 ns, a scan-enable pin
+     - 0.3188 ns, the same pin
    * - pin difference with the base on the north, south and west edges
      - \-
-     - run 009
+     - none (604 pins)
 
 Pins
 ----
 
 Each revision's pin plan is generated from its routed database and handed off
-with its other views, in ``views/REV/`` (REV being ``base`` or ``imm_shrink``).
+with its other views, in ``views/imm/`` (base) and ``views/imm_shrink/``.
 It lists every pin with its layer and position, and it is the reference for the
 chip's pin plan. The order of the pins on each edge is given in the interface
 specification, section Pin order. Positions are pin centres in um from the die's
@@ -244,8 +250,18 @@ while ``core_clk`` is low.
 
 ``scan_en`` and ``scan_mode`` must be held at 0 in functional mode. In shift
 every scan port has 3.0 ns outside the block, and ``scan_en`` is timed as an
-input as well (run 007). In functional mode each ``scan_out`` bit shows the last
-flop of its chain, and its value is not specified.
+input as well, against both clocks (run 007). In functional mode each
+``scan_out`` bit shows the last flop of its chain, and its value is not
+specified.
+
+The block misses the specification's shift budget on ``scan_en`` hold: with
+``scan_en`` changing at the mean clock arrival (0 ps), its SE pins of
+``u_decoder.sign_read_register`` fail hold by up to 34.4 ps at SS and 33.4 ps
+at FF (run 010), because the layout's repair never timed ``scan_en``. Until the
+block is changed, the chip must change ``scan_en`` no earlier than 35 ps after
+the clock edge at the block's registers, for example by launching it from a
+flop whose clock is not earlier than the block's, and check that in its own
+shift-mode timing.
 
 Power
 -----
@@ -315,7 +331,14 @@ which comes from the insertion delay and is not a fault. The model check of the
 hand-off (run 008) gives the clocks the block's mean insertion as latency.
 
 The model is made with the block's on-chip variation derate (5%), so the chip
-must not derate it again. Hold inside the block was repaired to 5 ps past the FF
+must not derate it again. The timer writes the models' clock-to-output arcs
+without the derate, so the hand-off scales those tables by it (run 008). The
+block's own timing credits output paths with the clock tree they share with
+the reference register, which no model can carry, so at the chip the outputs
+have up to 32 ps less slack than in the block (at least 195 ps of setup at SS
+and 24 ps of hold at FF remain). The models hold no port drivers, and AXI input
+hold at FF depends on the chip's driver (-2.1 ps on ``s_axi_wdata[14]`` with an
+ideal one, met with the BUFx2 driver that the block's constraints assume). Hold inside the block was repaired to 5 ps past the FF
 requirement, which covers the few ps that a block loses when it is timed flat in
 its top with the handed-off netlist and SPEF.
 
@@ -340,9 +363,11 @@ Known weaknesses
 
 * The macros are the kit's placeholder SRAMs with typical-only timing views, so
   timing through them, the macro power and the IR drop are estimates.
-* A scan-enable pin of the base has 0.319 ns of slew against the 0.32 ns limit
-  (run 005). The base stays frozen. ``imm_shrink`` reports the same figure and
-  repairs it in the ECO if it is over (run 009).
+* In scan shift mode ``scan_en`` misses hold by up to 34.4 ps (SS) on the SE
+  pins of ``u_decoder.sign_read_register``, in both revisions (section Scan).
+* A scan-enable pin has 0.3188 ns of slew against the 0.32 ns limit, in both
+  revisions (runs 005 and 009). The base stays frozen, and the outline change
+  left that net as it was.
 * The kit has one set of RC rules, so the SS and FF models differ in their cells
   only.
 * The paths between ``core_clk`` and ``axi_clk`` are guarded at the chip level

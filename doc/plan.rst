@@ -641,7 +641,7 @@ M4 pitch, so macros on the row grid also have their M4 pins on tracks.
 In run 005 the block measures 42.2% at the floorplan, 42.8% after placement and
 44.7% after routing, with 51,884 cells synthesized and 70,602 standard cells
 routed (taps and fill aside). The shrunk revision removes 16.848 um of the width,
-which raises utilization to about 47% (section Shrunk revision).
+which raises utilization to 47.1% (section Shrunk revision, run 009).
 
 Arrangement
 ~~~~~~~~~~~
@@ -914,11 +914,11 @@ height.
      - 317.574, 319.734
    * - utilization after routing
      - 44.7% (run 005)
-     - about 47%
+     - 47.1% (run 009)
 
 The cells and macros stay the same, so utilization rises by the ratio of the core
-areas, 55,262 / 52,460 = 1.053. The routed base's 44.7% becomes about 47% before
-the buffers that the ECO adds.
+areas, 55,262 / 52,460 = 1.053. The routed base's 44.7% becomes 47.1%, since the
+ECO added no buffers (run 009).
 
 What may move
 ~~~~~~~~~~~~~
@@ -947,9 +947,11 @@ chip's pin plan holds north and south pins to the base's line from the start.
 Grid, rows and taps
 ~~~~~~~~~~~~~~~~~~~
 
-The grid's M1, M2, M5, M6 and M8 shapes are cut back to the new core edge. The M9
-pin straps end at x = 296.56 um and stay as they are, so both revisions have the
-same supply pins. Every row ends at the new core edge, the tap cells of the
+The grid's M1, M2, M5, M6 and M8 shapes are cut back to the new core edge. Each
+rail's M1 to M2 via is one row of cuts along the rail, so a row that crosses the
+new edge is replaced by a shorter one from the same west end, or the cells on
+that rail lose the grid. The M9 pin straps end at x = 296.56 um and stay as they
+are, so both revisions have the same supply pins. Every row ends at the new core edge, the tap cells of the
 removed strip go with it, and a tap cell is placed at each new row end so that
 the east end of every row stays tapped.
 

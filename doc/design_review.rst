@@ -224,4 +224,5 @@ Runs named ``test=...`` are testbench runs. The others are runs of the flow.
        entry and gives ``scan_en`` an input delay in shift. It changes the
        constraints and the sign-off configuration, not the layout.
      - timing, crossings, sdc and constrained checks on the base layout,
-       run 007
+       run 007 (crossings pass; the newly timed ``scan_en`` paths miss hold
+       by up to 34.4 ps, listed as pending for both revisions, run 010)

@@ -114,7 +114,7 @@ repeated in that form.
 
 The run that counts rebuilt both revisions from a clean checkout of 0b6ffb5
 (``make signoff``, run 010) and ran the command whole with ``--record``
-(``signoff run signoff/imm_shrink.toml --record``, 66 minutes beside the
+(``signoff run signoff/imm_shrink.toml --record``, 67 minutes beside the
 base's run)::
 
   PASS  frozen       4 of 4 items passed, 624 s

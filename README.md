@@ -9,42 +9,78 @@ of its unsatisfied checks, and firmware reads the bins over AXI4-Lite to
 extrapolate the sector failure rate. The block is flat, in ASAP7, with 24 SRAM
 macros, and runs at 1.0 GHz (core) and 500 MHz (AXI) at the SS corner.
 
-![Routed block: the 24 macros, the logic between them, and the east tenth
-kept free for the outline change](runs/images/005_final.png)
+It is handed off in two revisions. The base (`imm`) is the block as signed off
+at RTL freeze. The shrunk revision (`imm_shrink`) is the base with 16.848 um cut
+off its east edge for the neighbouring block, made by an ECO on the routed base
+database. The chip uses `imm_shrink`.
 
-The design is described in `doc/plan.rst`, its ports and registers in
-`doc/interface.rst`, and the review of the plan in `doc/design_review.rst`.
+![Shrunk revision, routed: the 24 macros, the logic between them, and the east
+strip that the outline change removed; the base is in
+runs/images/005_final.png](runs/images/009_final.png)
 
-## Status
+The design is described in `doc/plan.rst` (with the shrunk revision in its
+section Shrunk revision), its ports and registers in `doc/interface.rst`, the
+review of the plan in `doc/design_review.rst`, and what the chip must do around
+the block in the integration notes, `doc/integration.rst`.
 
-The full-size design is routed, merged to GDS and signed off: every check of
-the sign-off command passed, in both modes (func and shift) at SS, TT and
-FF. Run 005 (`runs/005_full_signoff.rst`) is the record.
+## Status: release 1.0
 
-- Run 005 made the layout at commit f87a254 from a clean checkout and ran the
-  sign-off command on it twice. The first run passed every check but one:
-  the pending list still held a row for DRC markers that the run no longer
-  found, and a row with nothing under it fails. With the row removed
-  (1898bfb), the second run on the same layout gave **SIGNOFF PASS** (28
-  checks passed; frozen, antenna, rebuilt, levels, faults and record not
-  applicable).
-- The pending list `signoff/pending` is empty, and the bench has no
-  `tb/pending`.
-- The project's own checks pass on this layout, and each was seen to fail on
-  a broken input: the floorplan check, the clock report and the scan shift
-  test in run 005 (`make own_check_faults`), and the four-state reset check
-  when it was added (06b3d69).
+Release 1.0 is commit 715fa1e: the sources, scripts, views, configurations,
+pending list and recorded figures that the release runs read. Later commits
+add records and documents only. Both revisions were rebuilt from a clean
+checkout of 0b6ffb5 by `make signoff` (synthesis, layout, the ECO, the hand-off
+views and the project's own checks), and the sign-off command ran whole on each
+(run 010, `runs/010_release.rst`; the ECO is run 009,
+`runs/009_shrink_eco.rst`). Each revision's results are in
+`views/imm/signoff.rst` and `views/imm_shrink/signoff.rst`.
 
-Open (not yet started):
+**Neither revision is signed off.** Every check passes on both except one:
+in scan shift mode, `scan_en` misses hold by 34.4 ps at SS, 34.2 ps at TT and
+33.4 ps at FF on the SE pins of `u_decoder.sign_read_register`. The shift
+constraints time `scan_en` since run 007; before, both modes held it by case
+analysis, and so does the layout flow, whose repair therefore never saw these
+paths. The fix is hold delay on the first branches of the `scan_en` tree near
+the west pin, a change to the frozen base layout that the outline change's
+rules do not allow either (the ends lie west of the eastern fifth). The whole
+runs failed on that check alone, and the item now stands in `signoff/pending`
+for both revisions with its figures and cause. `signoff run --release`, which
+allows nothing open, fails on it for both (run 010).
 
-- The outline change (5% of the width removed at the east edge by an ECO on
-  the routed block).
-- The hand-off views for chip integration (LEF, Liberty per corner, SPEF,
-  SDC) and the integration notes. The integration requirements so far stand
-  in `doc/interface.rst`, section Integration requirements.
+Closed:
+
+- Every other check of the sign-off command passes on both revisions (run
+  010); on the base all passed in run 005, under the earlier shift
+  constraints.
+- The outline change (run 009): die 319.734 x 170.640 um, 47.1% utilization,
+  one cell moved, five nets rerouted, no repair needed. The pin comparison
+  with the base shows no difference on the north, south and west edges
+  (`frozen` pins and pin order: 0 changes; 604 pins unchanged in
+  `make shrink_checks`), and the four east pins moved 16.848 um west in the
+  same order, layer, y and 0.768 um spacing. The south-edge pin order is
+  unchanged from the base.
+- The hand-off views of both revisions (`make handoff`, run 008): GDS, LEF
+  abstract, Liberty at SS, TT and FF (each model within 0.6 ps of the block),
+  netlist, SPEF, SDC and pin plan. The abstracts, models and pin plans are
+  committed in `views/imm` and `views/imm_shrink`, and the sign-off command
+  holds them to the rebuilt ones (`rebuilt`: 5 of 5 on each).
+- The project's own checks pass on both revisions, and each was seen to fail on
+  a broken input (`make own_check_faults`, `make shrink_own_check_faults`).
+
+Open:
+
+- The `scan_en` hold misses in shift mode, as above.
+- Further mutant draws (seeds 2 and 3, run 010) passed the bars (lowest 90%
+  all and 80% control) but left survivors that the default draw does not
+  contain, in the decoder's control and schedule, the capture framing, the
+  histogram's write data and the AXI write handshake. They are listed in run
+  010 and need better tests. The further DRC draws found no marker.
 
 Known weaknesses, listed with their runs:
 
+- The worst slew of the block is 0.3188 ns against the 0.32 ns limit, on a
+  scan-enable pin (`u_decoder.post_read_register[170]/SE`), in both revisions
+  (runs 005 and 009). The base stays frozen, and the outline change left that
+  net as it was.
 - One mutant survives the bench (runs 003, 005 and 006), with the scores
   above the sign-off bars: an inverted bit of the decoder's read-out word
   index on the arm taken between read-outs, which reaches only an idle
@@ -61,58 +97,63 @@ Known weaknesses, listed with their runs:
   estimates.
 - The kit has no antenna rules and no LVS deck with device extraction: the
   antenna check is not applicable, and LVS traces metal and vias to the cells'
-  pins (see the run record).
+  pins.
 - The kit has one set of RC rules, so the slow and fast corners differ in
   their cells only.
-- The sign-off DRC deck ran on 123 of the die's 612 windows, drawn by the
-  command, and does not judge 12 rules that stock blocks break too.
+- The sign-off DRC deck judges a draw of the die's windows in each run (about
+  a fifth), and does not judge the 12 or 13 rules that stock blocks break too.
+  Three draws were run on each revision (run 010).
 - The sign-off command's RTL check proved the next state of 16,369 of the
   16,373 registers; the other four (layer parity bits of the syndrome check)
   showed no difference in 64 random runs of 20,000 cycles but are not proved
   by that check. The equivalence proof of the synthesized netlist with the
   RTL in CI (`make equiv`) ends equivalent.
+- The timing models cannot carry the clock tree credit that the block's own
+  timing gives output paths, so outputs read up to 32 ps less slack at the
+  top than in the block (run 008).
 
 ### RTL freeze
 
-RTL freeze is declared with this README: the frozen RTL is that of commit
-3b0f740, the last change to `rtl/`, unchanged through the run 005 commits.
-From here on an RTL change needs a reason from a report, a review or a
-failing test, named in its commit message. The outline is fixed from the
-frozen netlist at 42% utilization:
+The frozen RTL is that of commit 3b0f740, the last change to `rtl/`. An RTL
+change needs a reason from a report, a review or a failing test, named in its
+commit message. The outline was fixed from the frozen netlist at 42%
+utilization and is now a locked goal (die area at most 57,435 um2).
 
-| | width x height (um) | area (um2) |
+| | base (`imm`) | `imm_shrink` |
 |---|---|---|
-| die | 336.582 x 170.640 | 57,434 |
-| core | 332.262 x 166.320 | 55,262 |
-
-The block is flat, so the sign-off command's flat timing across a hierarchy
-(levels) does not apply.
+| die (um) | 336.582 x 170.640 | 319.734 x 170.640 |
+| die area (um2) | 57,434 | 54,559 |
+| core (um) | 332.262 x 166.320 | 315.414 x 166.320 |
 
 ## Targets and measured figures
 
-Figures come from run 005 (layout of commit f87a254, sign-off command 1.6d)
-unless the row names another run. All runs are in `runs/runs.csv`.
+Figures come from the whole sign-off runs of run 010 (layout of commit
+0b6ffb5 from a clean checkout, sign-off command 1.6d) unless the row names
+another run. All runs are in `runs/runs.csv`.
 
-| target (specification) | measured | source |
-|---|---|---|
-| core_clk 1.0 GHz at SS, setup | WNS +72.4 ps, TNS 0 (func, SS) | sign-off, run 005 |
-| axi_clk 500 MHz at SS, setup | WNS +290.1 ps, TNS 0 (func, SS) | sign-off, run 005 |
-| hold at every corner | worst +8.0 ps at FF (func and shift), +23.3 ps at SS | sign-off, run 005 |
-| scan shift at 100 MHz | setup +4.79 ns at SS, hold as above | sign-off, run 005 |
-| routing on M2 to M7, clean | 0 router violations, 0 antenna violations from the router; global route with no edge over its real capacity (10 tracks over the derated capacity on 10 edges) | flow logs, run 005 |
-| DRC and LVS | DRC 0 markers in the judged rules; LVS pass | sign-off, run 005 |
-| static IR drop at most 3% per rail | VDD 2.43% (17.0 mV), VSS 2.36% (16.5 mV) | sign-off, run 005 |
-| power (workload, TT) | 105.8 mW, of which macros 71.0 (70 specified) and clock 8.5 | sign-off, run 005 |
-| macro power group 70 mW | 70 mW specified plus 1.0 mW switching on the nets the macros drive | sign-off, run 005 |
-| clock trees within 30 ps of each other | 5.6 ps apart at SS, 2.0 at FF | `make clock_report`, run 005 |
-| clock skew and insertion (SS) | core_clk registers: skew 21.9 ps, mean insertion 297.3 ps; axi_clk: 5.4 ps, 302.9 ps | `make clock_report`, run 005 |
-| about 50,000 instances (estimate) | 51,884 synthesized; 57,006 standard cells placed and 70,602 routed (taps and fill aside) | sign-off and floorplan check, run 005 |
-| outline about 2:1, 42% utilization at freeze | 42.2% at the floorplan, 42.8% placed, 44.7% routed | floorplan check, run 005 |
-| SLVT at most 32% of instances | 0.5% placed, 0.6% routed | floorplan check, run 005 |
-| 216 cycles per iteration at 64 lanes | 216.0 (pass gap 1.3 cycles) | bench, run 005 |
-| coverage 90% of lines and branches | lines 99.2%, branches 97.1% | sign-off, run 005 |
-| mutants caught (85% all, 70% control) | 29 of 30 (96.7%), 19 of 20 (95%) | sign-off, run 005 |
-| scan: 8 chains within 5% | 7 x 2,046 and 2,047 flops, one lockup latch; shift test passes | `make scan_test`, run 005 |
+| target (specification) | base (`imm`) | `imm_shrink` | source |
+|---|---|---|---|
+| core_clk 1.0 GHz at SS, setup | WNS +72.4 ps, TNS 0 | WNS +72.4 ps, TNS 0 | sign-off, run 010 |
+| axi_clk 500 MHz at SS, setup | WNS +290.1 ps, TNS 0 | WNS +290.1 ps, TNS 0 | sign-off, run 010 (`runs/010_worst_paths.txt`, `runs/009_worst_paths.txt`) |
+| hold at every corner, functional mode | worst +8.0 ps at FF, +23.3 ps at SS | the same | sign-off, run 010 |
+| scan shift at 100 MHz | setup +4.79 ns at SS; hold **missed**: -34.4 ps at SS, -33.4 ps at FF on `scan_en` paths | the same | sign-off, runs 007 and 010 |
+| routing on M2 to M7, clean | 0 router violations | 0 router violations, 5 nets rerouted by the ECO | flow logs, runs 005 and 009 |
+| DRC and LVS | DRC 0 markers in the judged rules; LVS pass | the same | sign-off, run 010 |
+| static IR drop at most 3% per rail | VDD 2.43%, VSS 2.36% | VDD 2.43%, VSS 2.35% | sign-off, run 010 |
+| power (workload, TT) | 105.8 mW, of which macros 71.0 (70 specified) and clock 8.5 | the same | sign-off, run 010 |
+| clock trees within 30 ps of each other | 5.6 ps apart at SS, 2.0 at FF | the same | `make clock_report`, `make shrink_clock_report`, run 010 |
+| clock skew and insertion (SS) | core_clk registers: skew 21.9 ps, mean 297.3 ps; axi_clk: 5.4 ps, 302.9 ps | the same | clock reports, run 010 |
+| slew at most 0.32 ns | worst 0.3188 ns (a scan-enable pin) | the same pin, 0.3188 ns | sign-off, run 010 |
+| about 50,000 instances (estimate) | 51,884 synthesized; 70,602 standard cells routed (taps and fill aside) | the same netlist; 70,602 routed | sign-off, run 010 |
+| outline about 2:1, 42% utilization at freeze | 336.582 x 170.640 um; 42.2% at the floorplan, 44.7% routed | 319.734 x 170.640 um (5.006% narrower); 47.1% | floorplan checks, runs 005 and 009 |
+| outline change: north, south and west pins unchanged, east pins in order and spacing | | 0 differences on 604 pins; 4 east pins moved 16.848 um, same layer, y and 0.768 um spacing; south order unchanged | `frozen` (sign-off) and `make shrink_checks`, run 009 |
+| outline change: netlist equivalent, only the eastern fifth changes | | logic 0 changes; 1 cell moved, 7 nets rerouted; 0 instances west of 269.265 um changed | `frozen`, `equiv` and `make shrink_checks`, run 009 |
+| SLVT at most 32% of instances | 0.6% routed | 0.6% | floorplan checks, run 010 |
+| 216 cycles per iteration at 64 lanes | 216.0 (pass gap 1.3 cycles) | the same RTL | bench, run 010 |
+| coverage 90% of lines and branches | lines 99.2%, branches 97.1% | the same | sign-off, run 010 |
+| mutants caught (85% all, 70% control) | 30 of 30, 19 of 20 (main bench alone: 96.7%, 90%) | the same | sign-off, runs 006 and 010 |
+| scan: 8 chains within 5% | 7 x 2,046 and 2,047 flops, one lockup latch; shift test passes | shift test passes | `make scan_test`, `make shrink_scan_test`, run 010 |
+| hand-off views | LEF, Liberty SS/TT/FF within 0.6 ps of the block, SPEF, SDC, pin plan | the same | `make handoff`, run 008 and 010 |
 
 ## Building
 
@@ -122,23 +163,28 @@ The test command, which CI runs on every change (`.ci/run`), is
 
 It checks the code tables (`make code-check`), runs the model's tests
 (`make test`), runs the four-state reset check (`make xcheck`), runs the
-sign-off command on the sources, the testbench and its mutants
+sign-off command on the sources, the testbench, its mutants and coverage
 (`make bench`), synthesizes (`make synth`), proves the netlist equal to the
 RTL (`make equiv`), takes the layout through detailed placement
 (`make place`), holds the placed design to the floorplan and scan targets
 (`make check_floorplan`), and runs the sign-off command's early checks on the
-placed DEF (`make early`).
+placed DEF of the base and on the synthesized netlist for `imm_shrink`
+(`make early`).
 
     make signoff
 
-rebuilds everything from a clean checkout to GDS, runs the whole sign-off
-command, and then the project's own checks: the scan shift test
-(`make scan_test`), the clock report (`make clock_report`), the floorplan
-check and the checks on broken inputs (`make own_check_faults`). Stage
-targets: `floorplan`, `place`, `cts`, `grt` (with the congestion map),
-`route`, `finish` (with the layout picture), `gds`, and `timing` (setup and
-hold by clock in both modes). Every stage writes under `build/`, saves its
-database, and is redone only when the content of its inputs changes.
+rebuilds everything from a clean checkout: the base to GDS, the shrunk
+revision by the ECO (`make shrink shrink_gds`), and the hand-off views of both
+(`make handoff`). It then runs the whole sign-off command on each revision
+and the project's own checks: the scan shift test, the clock report, the
+floorplan check (with the shrunk revision's targets for `imm_shrink`), the
+ECO's rules against the base (`scripts/check_shrink.py`) and the checks on
+broken inputs. `SIGNOFF_FLAGS` passes options such as `--release` to the
+sign-off runs. Stage targets of the base: `floorplan`, `place`, `cts`, `grt`
+(with the congestion map), `route`, `finish` (with the layout picture), `gds`
+and `timing`; of the ECO: `shrink`, `shrink_gds`, `shrink_timing`,
+`shrink_checks`. Every stage writes under `build/`, saves its database, and is
+redone only when the content of its inputs changes.
 
 ## Tools
 
@@ -154,12 +200,14 @@ committed picture, and Python 3 with numpy and pytest for the model.
 | folder | contents |
 |---|---|
 | `rtl/` | SystemVerilog, one module per file; `rtl/models/` holds simulation models of the kit macros and the clock-gate cell |
-| `tb/` | the self-checking top-level testbench |
+| `tb/` | the self-checking top-level testbench, and the chip-enable checks that an extra bench binds into the macro models |
 | `model/`, `scripts/gen_code.py` | the bit-exact reference model and the code generator |
 | `tests/` | model and code tests, unit benches, generated test cases, the four-state reset check |
 | `constraints/` | SDC for the functional and shift modes |
-| `flow/` | floorplan, pins, power grid, scan, clock, routing and ECO hooks on the stock flow |
-| `scripts/` | the project's own checks and reports (floorplan, clock, scan shift, broken-input cases, path excerpts) |
-| `signoff/` | sign-off configuration, the specification's limits and the pending list |
+| `flow/` | floorplan, pins, power grid, scan, clock and routing hooks on the stock flow, and the hand-off views |
+| `eco/` | the outline change, an ECO on the base's routed database |
+| `views/` | generated abstracts, timing models and pin plans of both revisions |
+| `scripts/` | the project's own checks and reports (floorplan, outline change, clock, scan shift, broken-input cases, pin plan, path excerpts) |
+| `signoff/` | sign-off configurations of both revisions, the specification's limits and the pending list |
 | `runs/` | the run table, the sign-off figures and a record of each run that decided something |
 | `tools/` | everything that names a particular tool |

@@ -60,9 +60,9 @@ not time).
    * - figure
      - base
      - ``imm_shrink``
-   * - sign-off verdict
-     - SIGNOFF OPEN (``scan_en`` hold in shift mode)
-     - SIGNOFF OPEN (the same item)
+   * - sign-off
+     - not signed off: one open item (``scan_en`` hold in shift mode)
+     - not signed off: the same open item
    * - utilization after routing
      - 44.7%
      - 47.1%

@@ -136,8 +136,8 @@ where the outline change may not add or resize cells. The repair that the
 ECO may make (sizing and buffering in the eastern fifth) cannot reach them,
 and the fix, hold delay on the first ``scan_en`` branches near the west pin,
 is a change to the frozen base. The item stands in ``signoff/pending`` as
-``imm_shrink:slack:hold/shift/*`` with these figures, so the revision's
-verdict is SIGNOFF OPEN.
+``imm_shrink:slack:hold/shift/*`` with these figures, and the revision is
+not signed off (the release run of run 010 fails on that item alone).
 
 The ``frozen`` check compares the shrunk DEF with the base's: logic, pins and
 pin order show 0 changes (the four east pins excepted with their reason), 1

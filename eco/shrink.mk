@@ -13,6 +13,11 @@ SHRINK_FRACTION     = 0.05
 SHRINK_MOVABLE_FROM = 0.8
 SHRINK_BASE_WIDTH   = 336.582
 
+# Shift-mode hold repair of paths wholly west of the eastern fifth: the
+# branch is led through a buffer just inside the eastern fifth.
+SHRINK_SHIFT_SDC     = $(FLOW_ROOT)/constraints/imm_shift.sdc
+SHRINK_DETOUR_BUFFER = BUFx12f_ASAP7_75t_L
+
 SHRINK_MAKE = $(MAKE) -j1 --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(FLOW_DIR)/config.mk \
   WORK_HOME=$(FLOW_WORK) \
@@ -23,7 +28,9 @@ SHRINK_MAKE = $(MAKE) -j1 --no-print-directory -f $(FLOW_HOME)/Makefile \
   SHRINK_BASE_DB=$(BASE_RESULTS)/6_final.odb \
   SHRINK_FRACTION=$(SHRINK_FRACTION) \
   SHRINK_MOVABLE_FROM=$(SHRINK_MOVABLE_FROM) \
-  SHRINK_BASE_WIDTH=$(SHRINK_BASE_WIDTH)
+  SHRINK_BASE_WIDTH=$(SHRINK_BASE_WIDTH) \
+  SHRINK_SHIFT_SDC=$(SHRINK_SHIFT_SDC) \
+  SHRINK_DETOUR_BUFFER=$(SHRINK_DETOUR_BUFFER)
 
 .PHONY: shrink shrink_gds shrink_timing shrink_scan_test shrink_clock_report shrink_checks \
   shrink_own_check_faults signoff_shrink
@@ -52,9 +59,13 @@ $(SHRINK_RESULTS)/7_3_route.odb: $(SHRINK_RESULTS)/7_2_clock.odb $(ECO_DIR)/rout
 $(SHRINK_RESULTS)/7_4_repair.odb: $(SHRINK_RESULTS)/7_3_route.odb $(ECO_DIR)/repair.tcl
 	$(SHRINK_MAKE) run RUN_SCRIPT=$(ECO_DIR)/repair.tcl RUN_LOG_NAME_STEM=7_4_repair
 
+# Hold repair in shift mode where the whole path lies in the west
+$(SHRINK_RESULTS)/7_5_hold.odb: $(SHRINK_RESULTS)/7_4_repair.odb $(ECO_DIR)/scan_hold.tcl $(SHRINK_SHIFT_SDC)
+	$(SHRINK_MAKE) run RUN_SCRIPT=$(ECO_DIR)/scan_hold.tcl RUN_LOG_NAME_STEM=7_5_hold
+
 # Fill, then the stock final report and GDS merge of the new variant
-$(SHRINK_RESULTS)/6_1_fill.odb: $(SHRINK_RESULTS)/7_4_repair.odb $(ECO_DIR)/finish.tcl
-	$(SHRINK_MAKE) run RUN_SCRIPT=$(ECO_DIR)/finish.tcl RUN_LOG_NAME_STEM=7_5_finish
+$(SHRINK_RESULTS)/6_1_fill.odb: $(SHRINK_RESULTS)/7_5_hold.odb $(ECO_DIR)/finish.tcl
+	$(SHRINK_MAKE) run RUN_SCRIPT=$(ECO_DIR)/finish.tcl RUN_LOG_NAME_STEM=7_6_finish
 	cp $(SHRINK_RESULTS)/7_0_base.sdc $(SHRINK_RESULTS)/6_1_fill.sdc
 	cp $(SHRINK_RESULTS)/7_0_base.sdc $(SHRINK_RESULTS)/6_final.sdc
 

@@ -917,8 +917,9 @@ height.
      - 47.1% (run 009)
 
 The cells and macros stay the same, so utilization rises by the ratio of the core
-areas, 55,262 / 52,460 = 1.053. The routed base's 44.7% becomes 47.1%, since the
-ECO added no buffers (run 009).
+areas, 55,262 / 52,460 = 1.053. The routed base's 44.7% becomes 47.1% (run 009).
+The one buffer that the ECO adds for shift-mode hold (0.26 um2, run 011) leaves
+that figure as it is.
 
 What may move
 ~~~~~~~~~~~~~
@@ -965,6 +966,31 @@ eastern fifth only. The worst slew of the base, 0.319 ns against the 0.32 ns
 limit on a scan-enable pin, is reported for the shrunk revision too and repaired
 in the ECO if it is over.
 
+Shift-mode hold on ``scan_en``
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The base's layout flow held ``scan_en`` at 0, so its repair never timed the
+paths from ``scan_en`` to the SE pins. Timed in shift mode (run 007), the first
+branch of the ``scan_en`` tree misses hold. The port's first buffer
+``rebuffer1692`` (x = 11.9 um) drives four SE pins of
+``u_decoder.sign_read_register`` and the buffer ``rebuffer1693``, which drives
+58 more, all at x = 25 to 31 um. Their data path is under 40 ps long, while
+their clock comes late through the decoder's datapath clock gate, so they
+missed hold by up to 34.4 ps at SS and 33.4 ps at FF (run 010).
+
+Every cell of these paths lies west of the eastern fifth, where nothing may
+change, so their only delay can come from wire. The ECO's stage
+``eco/scan_hold.tcl`` times the repaired block in shift mode, takes each hold
+miss whose path lies wholly in the west, and leads the load pins that follow
+the path's first cell through one BUFx12f placed just inside the eastern fifth
+(x = 270.3 um, at the loads' height). The two legs, 272 and 256 um long, add
+about 175 ps at SS and 145 ps at FF to those five loads, and their ends now hold
+by +144.6 ps at SS and +119.5 ps at FF with a slew of about 0.22 ns (the ECO's
+own extraction, run 011). Shift setup on ``scan_en`` keeps over 6 ns at
+100 MHz, and in functional mode ``scan_en`` is constant. The buffer itself stays inside the area that may
+change, no cell in the west moves, and only the split net is rerouted there.
+The frozen base keeps its miss (``signoff/pending``).
+
 Checks
 ~~~~~~
 
@@ -974,4 +1000,4 @@ database and uses the shrunk revision's utilization target. A pin comparison
 with the base must show no difference on the north, south and west edges,
 supply pins included, and the east pins in the same order, layer and spacing.
 The shrunk database then signs off to the same limits as the base, with the
-south-edge pin order unchanged. Run 009 is the record.
+south-edge pin order unchanged. Runs 009 and 011 are the records.

@@ -19,17 +19,17 @@ imm,wire_length_um,735949
 imm_shrink,bench_cycles_per_iteration,216
 imm_shrink,bench_lanes,64
 imm_shrink,bench_pass_gap_cycles,1.3
-imm_shrink,cell_area_um2,11082.1
+imm_shrink,cell_area_um2,11082.4
 imm_shrink,core_area_um2,52459.7
 imm_shrink,cycles_per_iteration_at_64_lanes,216
 imm_shrink,die_area_um2,54559.4
 imm_shrink,excepted_endpoints,8
 imm_shrink,exceptions,11
-imm_shrink,hold_slack_ns,-0.034419
+imm_shrink,hold_slack_ns,0.008015
 imm_shrink,max_delays_ns,1
 imm_shrink,period_ns,1
-imm_shrink,power_mw,105.759
+imm_shrink,power_mw,105.76
 imm_shrink,setup_slack_ns,0.07239
 imm_shrink,synth_cells,51884
 imm_shrink,timed_endpoints,87410
-imm_shrink,wire_length_um,735881
+imm_shrink,wire_length_um,736383

@@ -718,6 +718,13 @@ module imm_tb;
       core_step();
   endtask
 
+  // The tag is read only with sof, so every other beat carries the inverted
+  // tag, which also stays on the pins between codewords. A tag taken from the
+  // wrong beat then breaks the tag sequence.
+  function automatic logic [7:0] tap_tag(input int tag, input int beat);
+    return (beat == 0) ? 8'(tag) : ~8'(tag);
+  endfunction
+
   initial begin : llr_driver
     tap_item_t item;
     int gap_left;
@@ -737,7 +744,7 @@ module imm_tb;
       end else if (llr_driver_active) begin
         llr_valid = 1'b1;
         llr_sof = (beat == 0);
-        llr_tag = 8'(item.tag);
+        llr_tag = tap_tag(item.tag, beat);
         llr_data = llr_mem[item.codeword * BEATS + ((beat < BEATS) ? beat : BEATS - 1)];
         model_llr_beat(beat == 0, item.tag, item.codeword);
         llr_beats_driven++;
@@ -775,7 +782,7 @@ module imm_tb;
           word[item.flip_bit % 64] = ~word[item.flip_bit % 64];
         dec_valid = 1'b1;
         dec_sof = (beat == 0);
-        dec_tag = 8'(item.tag);
+        dec_tag = tap_tag(item.tag, beat);
         dec_data = word;
         model_dec_beat(beat == 0, item.tag, item.flip_bit >= 0);
         beat++;

@@ -2310,6 +2310,86 @@ module imm_tb;
   endtask
 
   // axi
+  // The data of the next write is offered in the cycle of a read's address
+  // handshake, and its address only after the read data. The slave holds at
+  // most one data beat, so a beat taken in that cycle must still be written.
+  task automatic read_with_write_data(input logic [15:0] read_address, input logic [31:0] read_expected,
+                                      input logic [15:0] write_address, input logic [31:0] write_value);
+    logic [31:0] data;
+    logic [1:0] read_response;
+    logic [1:0] write_response;
+    bit read_done;
+    bit write_done;
+    bit ar_handshake;
+    bit w_handshake;
+    bit aw_handshake;
+    bit r_handshake;
+    bit b_handshake;
+    int cycles;
+
+    check(axi_issued == axi_served, "bench: AXI master busy at a read with write data");
+    axi_step();
+    s_axi_arvalid = 1'b1;
+    s_axi_araddr = read_address;
+    s_axi_rready = 1'b1;
+    s_axi_bready = 1'b1;
+    read_done = 1'b0;
+    write_done = 1'b0;
+    cycles = 0;
+    while (!write_done && cycles < 200) begin
+      ar_handshake = s_axi_arvalid && s_axi_arready;
+      w_handshake = s_axi_wvalid && s_axi_wready;
+      aw_handshake = s_axi_awvalid && s_axi_awready;
+      r_handshake = s_axi_rvalid && s_axi_rready;
+      b_handshake = s_axi_bvalid && s_axi_bready;
+      if (r_handshake) begin
+        data = s_axi_rdata;
+        read_response = s_axi_rresp;
+      end
+      if (b_handshake)
+        write_response = s_axi_bresp;
+      axi_step();
+      cycles++;
+      if (ar_handshake)
+        s_axi_arvalid = 1'b0;
+      if (w_handshake)
+        s_axi_wvalid = 1'b0;
+      if (aw_handshake)
+        s_axi_awvalid = 1'b0;
+      if (cycles == 1) begin
+        s_axi_wvalid = 1'b1;
+        s_axi_wdata = write_value;
+        s_axi_wstrb = 4'hF;
+      end
+      if (r_handshake) begin
+        read_done = 1'b1;
+        s_axi_rready = 1'b0;
+        s_axi_awvalid = 1'b1;
+        s_axi_awaddr = write_address;
+      end
+      if (b_handshake)
+        write_done = 1'b1;
+    end
+    s_axi_arvalid = 1'b0;
+    s_axi_awvalid = 1'b0;
+    s_axi_wvalid = 1'b0;
+    s_axi_rready = 1'b0;
+    s_axi_bready = 1'b0;
+
+    check(read_done, $sformatf("read 0x%04h with write data offered: no read data in 200 cycles", read_address));
+    check(write_done, $sformatf("write 0x%04h with its data offered at a read: no response in 200 cycles",
+                                write_address));
+    if (read_done) begin
+      check_value($sformatf("response of read 0x%04h with write data offered", read_address), read_response, OKAY);
+      check_value($sformatf("read 0x%04h with write data offered", read_address), data, read_expected);
+    end
+    if (write_done) begin
+      check_value($sformatf("response of write 0x%04h with its data offered at a read", write_address),
+                  write_response, OKAY);
+      note_register_write(write_address, write_value, 4'hF);
+    end
+  endtask
+
   task automatic test_axi();
     logic [31:0] data;
     logic [15:0] unmapped [12];
@@ -2400,6 +2480,11 @@ module imm_tb;
         check_value($sformatf("TRAJ_HIST word %0d written with order %0d", 100 + order, order), data,
                     value << 16);
       end
+
+    // Write data offered during a read
+    write_register(ADDR_SETTING + 16'd8, 32'h0000_1A05);
+    read_with_write_data(ADDR_SETTING + 16'd8, 32'h0000_1A05, ADDR_SETTING + 16'd8, 32'h0000_0C03);
+    expect_register("SETTING_2 written with its data offered at a read", ADDR_SETTING + 16'd8, 32'h0000_0C03);
 
     // Address bits 1:0 are ignored
     axi_read_raw(ADDR_ID + 16'd2, 0, data, response, decision_edge);

@@ -1,4 +1,5 @@
-// Chip-enable checks on the capture buffers and the histogram macros
+// Chip-enable checks on the capture buffers and the histogram macros, the
+// check-state access order and the clock gates' enables in the core reset
 `timescale 1ns/1ps
 
 package imm_tb_macro_pkg;
@@ -18,6 +19,9 @@ package imm_tb_macro_pkg;
   access_t histogram [HISTOGRAMS];
   int      probes_found = 0;
   int      probes_unknown = 0;
+  int      gate_probes = 0;
+  int      check_state_probes = 0;
+  bit      core_reset_held = 1'b0;
 
   function automatic bit contains(input string text, input string part);
     for (int start = 0; start + part.len() <= text.len(); start++)
@@ -145,6 +149,69 @@ module imm_tb_macro_probe (
 
 endmodule
 
+// Check-state order
+// During layer l the state of layer l + 1 is read ahead, and the final state
+// of layer l is written after that read, so every write of layer l follows a
+// read of layer l + 1 (mod 6) with no other read between. Each core reset
+// starts the order afresh, and nothing is judged before the first.
+module imm_tb_check_state_probe (
+  input logic       clk,
+  input logic       ce_in,
+  input logic       we_in,
+  input logic [5:0] addr_in
+);
+
+  localparam int LAYERS = 6;
+  localparam int WORDS_PER_LAYER = 5;
+
+  bit armed = 1'b0;
+  int last_read_layer = -1;
+  int layer;
+
+  initial
+    imm_tb_macro_pkg::check_state_probes++;
+
+  always @(negedge clk) begin
+    if (imm_tb_macro_pkg::core_reset_held) begin
+      armed = 1'b1;
+      last_read_layer = -1;
+    end else if (armed && ce_in === 1'b1) begin
+      layer = int'(addr_in) / WORDS_PER_LAYER;
+      if (layer >= LAYERS)
+        $error("check state accessed at unused address %0d", addr_in);
+      else if (we_in !== 1'b1)
+        last_read_layer = layer;
+      else if (last_read_layer < 0)
+        $error("check state of layer %0d written before any read-ahead", layer);
+      else if (layer != (last_read_layer + LAYERS - 1) % LAYERS)
+        $error("check state of layer %0d written after the read-ahead of layer %0d", layer, last_read_layer);
+    end
+  end
+
+endmodule
+
+// Clock gates
+// Every gate's enable includes the core reset, so the flops behind it take
+// the reset too. All gates are on core_clk.
+module imm_tb_gate_probe (
+  input logic CLK,
+  input logic ENA,
+  input logic SE
+);
+
+  bit reported = 1'b0;
+
+  initial
+    imm_tb_macro_pkg::gate_probes++;
+
+  always @(negedge CLK)
+    if (imm_tb_macro_pkg::core_reset_held && ENA !== 1'b1 && SE !== 1'b1 && !reported) begin
+      reported = 1'b1;
+      $error("clock gate %m closed during the core reset");
+    end
+
+endmodule
+
 // Judges the sampled pins at every rising edge once the first core reset has acted
 module imm_tb_macro_judge (
   input logic core_clk,
@@ -155,7 +222,15 @@ module imm_tb_macro_judge (
 
   bit    reset_seen = 1'b0;
   int    live_cycles = 0;
+  int    reset_edges = 0;
   string problem;
+
+  // The internal reset is seen by the flops from edge 3 after the pin falls,
+  // so the gates are judged from there until the pin rises
+  always @(posedge core_clk) begin
+    reset_edges = core_rst_n ? 0 : reset_edges + 1;
+    imm_tb_macro_pkg::core_reset_held = reset_edges >= 3;
+  end
 
   always @(posedge core_clk) begin
     if (!core_rst_n)
@@ -166,6 +241,10 @@ module imm_tb_macro_judge (
           (imm_tb_macro_pkg::probes_found != 6'b111111 || imm_tb_macro_pkg::probes_unknown != 0))
         $error("chip-enable checks see macros 0x%02h of 0x3f and %0d unknown ones",
                imm_tb_macro_pkg::probes_found, imm_tb_macro_pkg::probes_unknown);
+      if (live_cycles == SETTLE_CYCLES &&
+          (imm_tb_macro_pkg::check_state_probes != 1 || imm_tb_macro_pkg::gate_probes == 0))
+        $error("order and gate checks see %0d check-state macros and %0d clock gates",
+               imm_tb_macro_pkg::check_state_probes, imm_tb_macro_pkg::gate_probes);
     end
     if (live_cycles == SETTLE_CYCLES) begin
       problem = imm_tb_macro_pkg::check_capture();
@@ -179,9 +258,12 @@ module imm_tb_macro_judge (
 
 endmodule
 
-// The probes sit in the kit macro models, which are the only modules left in
-// the flattened netlists and in the mutated copies of the design. This bench
+// The probes sit in the kit macro and clock-gate models, which are the only
+// modules left in the flattened netlists and in the mutated copies of the
+// design. This bench
 // reaches inside the design, so it runs as an extra bench beside the main one.
 bind fakeram_256x128 imm_tb_macro_probe u_access_probe (.clk, .ce_in, .we_in, .addr_in);
 bind fakeram7_256x32 imm_tb_macro_probe u_access_probe (.clk, .ce_in, .we_in, .addr_in);
+bind fakeram7_64x256 imm_tb_check_state_probe u_order_probe (.clk, .ce_in, .we_in, .addr_in);
+bind ICGx1_ASAP7_75t_L imm_tb_gate_probe u_gate_probe (.CLK, .ENA, .SE);
 bind imm imm_tb_macro_judge u_macro_judge (.core_clk, .core_rst_n);

@@ -1,6 +1,7 @@
 # Clock tree repair where its leaves moved
 
 source $::env(SCRIPTS_DIR)/load.tcl
+source [file dirname [info script]]/common.tcl
 read_db $::env(RESULTS_DIR)/7_1_outline.odb
 
 set block [ord::get_db_block]
@@ -27,7 +28,6 @@ utl::info FLW 811 "[dict size $leaf_nets] clock nets have a moved sink."
 # A leaf buffer in the eastern fifth goes to the middle of its sinks, and is
 # legalized with the rest of the die held. Buffers whose sinks all stayed
 # are not touched.
-set held {}
 set moved_buffers 0
 dict for {name sinks} $leaf_nets {
   set net [$block findNet $name]
@@ -55,18 +55,7 @@ dict for {name sinks} $leaf_nets {
   incr moved_buffers
 }
 if {$moved_buffers > 0} {
-  foreach inst [$block getInsts] {
-    set status [$inst getPlacementStatus]
-    if {[[$inst getBBox] xMin] < $movable_from && $status ni {LOCKED FIRM COVER}} {
-      lappend held [list $inst $status]
-      $inst setPlacementStatus LOCKED
-    }
-  }
-  detailed_placement
-  foreach item $held {
-    lassign $item inst status
-    $inst setPlacementStatus $status
-  }
+  legalize_east $movable_from
 }
 utl::info FLW 813 "Moved $moved_buffers leaf buffers."
 

@@ -1,6 +1,7 @@
 # Outline change: the east strip comes off the routed base
 
 source $::env(SCRIPTS_DIR)/load.tcl
+source [file dirname [info script]]/common.tcl
 read_db $::env(SHRINK_BASE_DB)
 
 set block [ord::get_db_block]
@@ -199,23 +200,14 @@ global_connect
 # They start at the new core edge and are legalized with only the eastern
 # fifth open to the placer.
 set base_places [dict create]
-set held {}
 foreach inst [$block getInsts] {
   set box [$inst getBBox]
   dict set base_places [$inst getName] [list [$box xMin] [$box yMin] [$inst getOrient]]
-  if {[$box xMin] < $movable_from && [$inst getPlacementStatus] ni {LOCKED FIRM COVER}} {
-    lappend held [list $inst [$inst getPlacementStatus]]
-    $inst setPlacementStatus LOCKED
-  }
   if {[$box xMax] > $core_east && [[$inst getMaster] getType] eq "CORE"} {
     $inst setLocation [expr {$core_east - [$box dx]}] [$box yMin]
   }
 }
-detailed_placement
-foreach item $held {
-  lassign $item inst status
-  $inst setPlacementStatus $status
-}
+legalize_east $movable_from
 
 # Wires of moved cells and pins
 # Their nets are routed again, and so are nets with wire outside the new die.

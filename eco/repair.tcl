@@ -1,6 +1,7 @@
 # Timing repair of the shrunk block, in the eastern fifth only
 
 source $::env(SCRIPTS_DIR)/load.tcl
+source [file dirname [info script]]/common.tcl
 load_design 7_3_route.odb 7_0_base.sdc
 set_propagated_clock [all_clocks]
 
@@ -12,12 +13,7 @@ set movable_from [expr {int($::env(SHRINK_MOVABLE_FROM) * $::env(SHRINK_BASE_WID
 # The worst setup and hold slack over both corners come back.
 define_process_corner -ext_model_index 0 X
 proc extract_and_report {stage} {
-  extract_parasitics -ext_model_file $::env(RCX_RULES)
-  set spef $::env(RESULTS_DIR)/$stage.spef
-  write_spef $spef
-  foreach corner $::env(CORNERS) {
-    read_spef -corner $corner $spef
-  }
+  extract_corners $stage
   set worst {}
   foreach check {max min} {
     set worst_check ""
@@ -92,20 +88,7 @@ if {$worst_hold < $::env(HOLD_SLACK_MARGIN)} {
   repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
 }
 
-# The legalizer may move only the eastern fifth
-set held {}
-foreach inst $west_cells {
-  set status [$inst getPlacementStatus]
-  if {$status ni {LOCKED FIRM COVER}} {
-    lappend held [list $inst $status]
-    $inst setPlacementStatus LOCKED
-  }
-}
-detailed_placement
-foreach item $held {
-  lassign $item inst status
-  $inst setPlacementStatus $status
-}
+legalize_east $movable_from
 global_route -end_incremental
 detailed_route -output_drc $::env(REPORTS_DIR)/7_4_route_drc.rpt -or_seed $::env(OR_SEED) -verbose 1
 

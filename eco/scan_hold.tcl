@@ -8,6 +8,7 @@
 # fifth, and the length of the two legs is the hold delay.
 
 source $::env(SCRIPTS_DIR)/load.tcl
+source [file dirname [info script]]/common.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
 read_db $::env(RESULTS_DIR)/7_4_repair.odb
 set ::clock_tree_built 1
@@ -21,16 +22,8 @@ set dbu [$block getDbUnitsPerMicron]
 set movable_from [expr {int($::env(SHRINK_MOVABLE_FROM) * $::env(SHRINK_BASE_WIDTH) * $dbu)}]
 set margin $::env(HOLD_SLACK_MARGIN)
 
-# Extracted parasitics at both corners
+# Extraction model
 define_process_corner -ext_model_index 0 X
-proc extract {stage} {
-  extract_parasitics -ext_model_file $::env(RCX_RULES)
-  set spef $::env(RESULTS_DIR)/$stage.spef
-  write_spef $spef
-  foreach corner $::env(CORNERS) {
-    read_spef -corner $corner $spef
-  }
-}
 
 # Hold ends under the margin at any corner, and the worst slack by corner
 proc hold_misses {stage} {
@@ -61,7 +54,7 @@ proc inst_of {pin} {
   return [sta::sta_to_db_inst [$pin instance]]
 }
 
-extract 7_5_before
+extract_corners 7_5_before
 set misses [hold_misses 7_5_before]
 
 # Branches to lead east
@@ -125,19 +118,7 @@ dict for {net loads} $branches {
   incr index
 }
 
-set held {}
-foreach inst [$block getInsts] {
-  set status [$inst getPlacementStatus]
-  if {[[$inst getBBox] xMin] < $movable_from && $status ni {LOCKED FIRM COVER}} {
-    lappend held [list $inst $status]
-    $inst setPlacementStatus LOCKED
-  }
-}
-detailed_placement
-foreach item $held {
-  lassign $item inst status
-  $inst setPlacementStatus $status
-}
+legalize_east $movable_from
 
 # The split nets lose their wires and are routed again with the new ones
 foreach net $touched {
@@ -148,7 +129,7 @@ foreach net $touched {
 global_route -end_incremental
 detailed_route -output_drc $::env(REPORTS_DIR)/7_5_route_drc.rpt -or_seed $::env(OR_SEED) -verbose 1
 
-extract 7_5_after
+extract_corners 7_5_after
 set left [hold_misses 7_5_after]
 foreach net $touched {
   set length 0

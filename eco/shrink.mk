@@ -41,14 +41,14 @@ shrink_gds: $(SHRINK_RESULTS)/6_final.gds
 
 # Die, rows, taps, pins and grid cut back; cells in the strip moved west
 # The base's final database is its finished GDS's, so that rule builds it.
-$(SHRINK_RESULTS)/7_1_outline.odb: $(BASE_RESULTS)/6_final.def $(ECO_DIR)/outline.tcl
+$(SHRINK_RESULTS)/7_1_outline.odb: $(BASE_RESULTS)/6_final.def $(ECO_DIR)/outline.tcl $(ECO_DIR)/common.tcl
 	mkdir -p $(SHRINK_RESULTS)
 	cp $(BASE_RESULTS)/6_final.sdc $(SHRINK_RESULTS)/7_0_base.sdc
 	cp $(BASE_RESULTS)/scan_chains.txt $(SHRINK_RESULTS)/scan_chains.txt
 	$(SHRINK_MAKE) run RUN_SCRIPT=$(ECO_DIR)/outline.tcl RUN_LOG_NAME_STEM=7_1_outline
 
 # Clock tree repair where its leaves moved
-$(SHRINK_RESULTS)/7_2_clock.odb: $(SHRINK_RESULTS)/7_1_outline.odb $(ECO_DIR)/clock.tcl
+$(SHRINK_RESULTS)/7_2_clock.odb: $(SHRINK_RESULTS)/7_1_outline.odb $(ECO_DIR)/clock.tcl $(ECO_DIR)/common.tcl
 	$(SHRINK_MAKE) run RUN_SCRIPT=$(ECO_DIR)/clock.tcl RUN_LOG_NAME_STEM=7_2_clock
 
 # Incremental route
@@ -56,11 +56,12 @@ $(SHRINK_RESULTS)/7_3_route.odb: $(SHRINK_RESULTS)/7_2_clock.odb $(ECO_DIR)/rout
 	$(SHRINK_MAKE) run RUN_SCRIPT=$(ECO_DIR)/route.tcl RUN_LOG_NAME_STEM=7_3_route
 
 # Timing repair in the eastern fifth
-$(SHRINK_RESULTS)/7_4_repair.odb: $(SHRINK_RESULTS)/7_3_route.odb $(ECO_DIR)/repair.tcl
+$(SHRINK_RESULTS)/7_4_repair.odb: $(SHRINK_RESULTS)/7_3_route.odb $(ECO_DIR)/repair.tcl $(ECO_DIR)/common.tcl
 	$(SHRINK_MAKE) run RUN_SCRIPT=$(ECO_DIR)/repair.tcl RUN_LOG_NAME_STEM=7_4_repair
 
 # Hold repair in shift mode where the whole path lies in the west
-$(SHRINK_RESULTS)/7_5_hold.odb: $(SHRINK_RESULTS)/7_4_repair.odb $(ECO_DIR)/scan_hold.tcl $(SHRINK_SHIFT_SDC)
+$(SHRINK_RESULTS)/7_5_hold.odb: $(SHRINK_RESULTS)/7_4_repair.odb $(ECO_DIR)/scan_hold.tcl $(ECO_DIR)/common.tcl \
+  $(SHRINK_SHIFT_SDC)
 	$(SHRINK_MAKE) run RUN_SCRIPT=$(ECO_DIR)/scan_hold.tcl RUN_LOG_NAME_STEM=7_5_hold
 
 # Fill, then the stock final report and GDS merge of the new variant

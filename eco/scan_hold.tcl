@@ -95,6 +95,7 @@ dict for {end path} $misses {
 global_route -start_incremental
 set index 0
 set touched {}
+set detours {}
 dict for {net loads} $branches {
   set y 0
   foreach load [dict keys $loads] {
@@ -115,6 +116,7 @@ dict for {net loads} $branches {
   utl::info FLW 835 "Led [dict size $loads] loads of [$db_net getName] through\
     [[$driver getInst] getName] onto [$new_net getName]."
   lappend touched $db_net $new_net
+  lappend detours [$driver getInst]
   incr index
 }
 
@@ -139,6 +141,20 @@ foreach net $touched {
   }
   utl::info FLW 836 [format "Net %s: %.1f um of wire." [$net getName] $length]
 }
+
+# Worst hold path through each detour buffer, at each corner
+set report [open $::env(REPORTS_DIR)/7_5_hold_paths.txt w]
+foreach inst $detours {
+  set output [get_pins -of_objects [get_cells [$inst getName]] -filter "direction == output"]
+  foreach corner $::env(CORNERS) {
+    with_output_to_variable text {
+      report_checks -path_delay min -scene $corner -through $output -fields {slew cap} -digits 1
+    }
+    puts $report $text
+  }
+}
+close $report
+
 if {[dict size $left] > 0} {
   utl::error FLW 837 "[dict size $left] shift hold ends stay under the margin."
 }

@@ -225,4 +225,6 @@ Runs named ``test=...`` are testbench runs. The others are runs of the flow.
        constraints and the sign-off configuration, not the layout.
      - timing, crossings, sdc and constrained checks on the base layout,
        run 007 (crossings pass; the newly timed ``scan_en`` paths miss hold
-       by up to 34.4 ps, listed as pending for both revisions, run 010)
+       by up to 34.4 ps, run 010). The base lists the miss as pending. The
+       shrunk revision's ECO leads that branch through a buffer in its
+       eastern fifth and signs off, run 011.

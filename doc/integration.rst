@@ -20,11 +20,13 @@ The chip uses the shrunk revision ``imm_shrink``. It is the base with 16.848 um
 removed at the east edge, at full height, to make room for the grown soft-output
 detector east of it. The base is the frozen database from which the shrink is
 made by an ECO. It was signed off in run 005, before the shift constraints
-timed ``scan_en``. Its netlist is equivalent to the shrink's, and it fits
-only a chip plan that still gives the block its full width.
+timed ``scan_en``, and now misses hold on ``scan_en`` in shift mode (section
+Scan). Its netlist is equivalent to the shrink's, which has one buffer more, and it
+fits only a chip plan that still gives the block its full width.
 
-The two revisions differ only at the east edge and in the eastern fifth of the
-base (east of x = 269.266 um). North, south and west pins, the macros and the
+The two revisions differ only at the east edge, in the eastern fifth of the
+base (east of x = 269.266 um), and in the wires of the one ``scan_en`` branch
+that the shrunk revision leads through a buffer in that fifth. North, south and west pins, the macros and the
 supply pins are at the same places in both. The design plan, section Shrunk
 revision, describes the change.
 
@@ -48,10 +50,10 @@ revision, describes the change.
      - 336.582
      - 319.734
 
-The measured figures of the two revisions are below, from the whole sign-off
-runs of run 010 on a layout rebuilt from a clean checkout (the base's equal
-those of run 005 but for the shift-mode hold of ``scan_en``, which run 005 did
-not time).
+The measured figures of the two revisions are below. The base's come from the
+whole sign-off run of run 010 on a layout rebuilt from a clean checkout (they
+equal those of run 005 but for the shift-mode hold of ``scan_en``, which run
+005 did not time), and the shrunk revision's from run 011.
 
 .. list-table::
    :header-rows: 1
@@ -62,13 +64,13 @@ not time).
      - ``imm_shrink``
    * - sign-off
      - not signed off: one open item (``scan_en`` hold in shift mode)
-     - not signed off: the same open item
+     - SIGNOFF PASS, also at the release bars
    * - utilization after routing
      - 44.7%
      - 47.1%
    * - standard cells routed (taps and fill aside)
      - 70,602
-     - 70,602
+     - 70,603
    * - SLVT share of instances
      - 0.6%
      - 0.6%
@@ -81,9 +83,9 @@ not time).
    * - worst hold in functional mode (FF)
      - +8.0 ps
      - +8.0 ps
-   * - worst hold in shift mode (SS and FF), ``scan_en``
-     - -34.4 ps and -33.4 ps
-     - -34.4 ps and -33.4 ps
+   * - worst hold in shift mode (SS and FF)
+     - -34.4 ps and -33.4 ps, on ``scan_en``
+     - +23.3 ps and +8.0 ps
    * - static IR drop, VDD and VSS
      - 2.43% and 2.36%
      - 2.43% and 2.35%
@@ -254,11 +256,13 @@ input as well, against both clocks (run 007). In functional mode each
 ``scan_out`` bit shows the last flop of its chain, and its value is not
 specified.
 
-The block misses the specification's shift budget on ``scan_en`` hold: with
-``scan_en`` changing at the mean clock arrival (0 ps), its SE pins of
+The shrunk revision, which the chip uses, meets the shift budget on
+``scan_en`` at every corner (run 011). The base does not: with ``scan_en``
+changing at the mean clock arrival (0 ps), its SE pins of
 ``u_decoder.sign_read_register`` fail hold by up to 34.4 ps at SS and 33.4 ps
-at FF (run 010), because the layout's repair never timed ``scan_en``. Until the
-block is changed, the chip must change ``scan_en`` no earlier than 35 ps after
+at FF (run 010), because the layout's repair never timed ``scan_en``. The
+shrunk revision's ECO leads that branch through a buffer in its eastern fifth.
+A chip that uses the base must change ``scan_en`` no earlier than 35 ps after
 the clock edge at the block's registers, for example by launching it from a
 flop whose clock is not earlier than the block's, and check that in its own
 shift-mode timing.

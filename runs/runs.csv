@@ -9,3 +9,5 @@ run,date,commit,stage reached,setup WNS core_clk ps,setup WNS axi_clk ps,setup T
 008,2026-12-21,9175a99,"hand-off views, base revision (HANDOFF PASS; models within 0.6 ps of the block at SS, TT and FF)",n/a,n/a,n/a,n/a,n/a,n/a,n/a,n/a,n/a,runs/008_handoff_views.rst
 009,2026-12-21,0b6ffb5 (clean rebuild; ECO of aa5f184 and 6e033f3),"outline-change ECO to GDS and whole sign-off of imm_shrink (FAIL on slack only: scan_en hold in shift mode, pending)",+72.4 (func SS),+290.1 (func SS),0,-34.4 (shift SS) / +8.0 (func FF),"none (incremental route of 5 nets)",0 (router); DRC 0 judged markers,52460,47.1 (routed),70602 routed standard cells (1 moved),runs/009_shrink_eco.rst
 010,2026-12-21,0b6ffb5 (clean rebuild) / 715fa1e (release runs),"make signoff of both revisions, whole runs with --record, --release runs (FAIL on the open scan_en hold item only), further DRC and mutant draws",+72.4 (func SS; both),+290.1 (func SS; both),0,-34.4 (shift SS; both) / +8.0 (func FF),"none over real capacity (base, as run 005)",0 (router); DRC 0 judged markers (both),55262 / 52460,44.7 / 47.1 (routed),70602 routed standard cells (both),runs/010_release.rst
+011,2026-12-21,6cdaf7a / 27b4682 (ECO shift-hold stage; whole and release runs),"shift-mode hold stage in the ECO, whole and --release sign-off of imm_shrink (SIGNOFF PASS)",+72.4 (func SS),+290.1 (func SS),0,+23.3 (shift SS) / +8.0 (FF),"none (incremental route of the split net and the new one)",0 (router); DRC 0 judged markers,52460,47.1 (routed),70603 routed standard cells (1 added; 1 moved),runs/011_shift_hold_eco.rst
+012,2026-12-21,92b41c8,"bench, coverage and mutants with seeds 2 and 3 and the default draw (4 of 10 further survivors caught)",n/a,n/a,n/a,n/a,n/a,n/a,n/a,n/a,n/a,runs/012_mutant_draw_tests.rst

@@ -14,73 +14,80 @@ at RTL freeze. The shrunk revision (`imm_shrink`) is the base with 16.848 um cut
 off its east edge for the neighbouring block, made by an ECO on the routed base
 database. The chip uses `imm_shrink`.
 
-![Shrunk revision, routed: the 24 macros, the logic between them, and the east
-strip that the outline change removed; the base is in
-runs/images/005_final.png](runs/images/009_final.png)
+![Shrunk revision, routed (run 011): the 24 macros and the logic between
+them; the base, 16.848 um wider, is in
+runs/images/005_final.png](runs/images/011_final.png)
 
 The design is described in `doc/plan.rst` (with the shrunk revision in its
 section Shrunk revision), its ports and registers in `doc/interface.rst`, the
 review of the plan in `doc/design_review.rst`, and what the chip must do around
 the block in the integration notes, `doc/integration.rst`.
 
-## Status: release 1.0
+## Status: release 1.1
 
-Release 1.0 is commit 715fa1e: the sources, scripts, views, configurations,
+Release 1.1 is commit 0b11e95: the sources, scripts, views, configurations,
 pending list and recorded figures that the release runs read. Later commits
-add records and documents only. Both revisions were rebuilt from a clean
-checkout of 0b6ffb5 by `make signoff` (synthesis, layout, the ECO, the hand-off
-views and the project's own checks), and the sign-off command ran whole on each
-(run 010, `runs/010_release.rst`; the ECO is run 009,
-`runs/009_shrink_eco.rst`). Each revision's results are in
+add records and documents only. Each revision's results are in
 `views/imm/signoff.rst` and `views/imm_shrink/signoff.rst`.
 
-**Neither revision is signed off.** Every check passes on both except one:
-in scan shift mode, `scan_en` misses hold by 34.4 ps at SS, 34.2 ps at TT and
-33.4 ps at FF on the SE pins of `u_decoder.sign_read_register`. The shift
-constraints time `scan_en` since run 007; before, both modes held it by case
-analysis, and so does the layout flow, whose repair therefore never saw these
-paths. The fix is hold delay on the first branches of the `scan_en` tree near
-the west pin, a change to the frozen base layout that the outline change's
-rules do not allow either (the ends lie west of the eastern fifth). The whole
-runs failed on that check alone, and the item now stands in `signoff/pending`
-for both revisions with its figures and cause. `signoff run --release`, which
-allows nothing open, fails on it for both (run 010).
+**The shrunk revision `imm_shrink`, which the chip uses, is signed off.** The
+sign-off command ran whole on it and gave SIGNOFF PASS, and so did its
+`--release` run at 0b11e95 (run 011, `runs/011_shift_hold_eco.rst`; the ECO
+itself is run 009, `runs/009_shrink_eco.rst`).
+
+**The base `imm` is not signed off.** Every check passes on it except one: in
+scan shift mode, `scan_en` misses hold by 34.4 ps at SS, 34.2 ps at TT and
+33.4 ps at FF on the SE pins of `u_decoder.sign_read_register` (runs 007 and
+010). The shift constraints time `scan_en` since run 007. Before that, both
+modes held it by case analysis, and so does the layout flow, whose repair
+therefore never saw these paths. The base is frozen as the ECO's start, so
+the item stands in `signoff/pending` with its figures and cause, and its
+release run fails on it alone. The shrunk revision's ECO mends those paths by
+leading their branch through a buffer in its eastern fifth, the only part of
+the die it may change (`eco/scan_hold.tcl`, run 011).
 
 Closed:
 
-- Every other check of the sign-off command passes on both revisions (run
-  010); on the base all passed in run 005, under the earlier shift
-  constraints.
-- The outline change (run 009): die 319.734 x 170.640 um, 47.1% utilization,
-  one cell moved, five nets rerouted, no repair needed. The pin comparison
-  with the base shows no difference on the north, south and west edges
-  (`frozen` pins and pin order: 0 changes; 604 pins unchanged in
-  `make shrink_checks`), and the four east pins moved 16.848 um west in the
-  same order, layer, y and 0.768 um spacing. The south-edge pin order is
-  unchanged from the base.
-- The hand-off views of both revisions (`make handoff`, run 008): GDS, LEF
-  abstract, Liberty at SS, TT and FF (each model within 0.6 ps of the block),
-  netlist, SPEF, SDC and pin plan. The abstracts, models and pin plans are
-  committed in `views/imm` and `views/imm_shrink`, and the sign-off command
-  holds them to the rebuilt ones (`rebuilt`: 5 of 5 on each).
+- `imm_shrink`: every check of the sign-off command, at the release bars
+  (run 011).
+- The base: every check but the one above (run 010). All passed in run 005,
+  under the earlier shift constraints.
+- The outline change (runs 009 and 011): die 319.734 x 170.640 um, 47.1%
+  utilization, one cell moved, one buffer added (the shift-hold detour),
+  nine nets rerouted. The pin comparison with the base shows no difference on
+  the north, south and west edges (`frozen` pins and pin order: 0 changes;
+  604 pins unchanged in `make shrink_checks`), and the four east pins moved
+  16.848 um west in the same order, layer, y and 0.768 um spacing. The
+  south-edge pin order is unchanged from the base. No instance west of the
+  eastern fifth moved, changed size or was removed.
+- The hand-off views of both revisions (`make handoff`, runs 008 and 011): GDS,
+  LEF abstract, Liberty at SS, TT and FF (each model within 0.6 ps of the
+  block), netlist, SPEF, SDC and pin plan. The abstracts, models and pin plans
+  are committed in `views/imm` and `views/imm_shrink`, and the sign-off
+  command holds them to the rebuilt ones (`rebuilt`: 5 of 5 on each).
 - The project's own checks pass on both revisions, and each was seen to fail on
   a broken input (`make own_check_faults`, `make shrink_own_check_faults`).
+- Four of the ten survivors of the further mutant draws (seeds 2 and 3, run
+  010) are caught by new tests (run 012).
 
 Open:
 
-- The `scan_en` hold misses in shift mode, as above.
-- Further mutant draws (seeds 2 and 3, run 010) passed the bars (lowest 90%
-  all and 80% control) but left survivors that the default draw does not
-  contain, in the decoder's control and schedule, the capture framing, the
-  histogram's write data and the AXI write handshake. They are listed in run
-  010 and need better tests. The further DRC draws found no marker.
+- The base's `scan_en` hold misses in shift mode, as above.
+- Six survivors of the further mutant draws change nothing that a port or a
+  stated rule shows, and stay listed with the reason in run 012 (one of them
+  is an equivalent mutant that the command did not prove). The further DRC
+  draws found no marker (run 010, not repeated on run 011's layout).
 
 Known weaknesses, listed with their runs:
 
 - The worst slew of the block is 0.3188 ns against the 0.32 ns limit, on a
   scan-enable pin (`u_decoder.post_read_register[170]/SE`), in both revisions
-  (runs 005 and 009). The base stays frozen, and the outline change left that
-  net as it was.
+  (runs 005, 009 and 011). The base stays frozen, and the outline change left
+  that net as it was.
+- In `imm_shrink`, one `scan_en` branch runs about 530 um through the
+  eastern fifth and back, because its buffers lie in the west, which the ECO
+  may not change. Its far end has 0.23 ns of slew and over 6 ns of shift
+  setup slack (run 011).
 - One mutant survives the bench (runs 003, 005 and 006), with the scores
   above the sign-off bars: an inverted bit of the decoder's read-out word
   index on the arm taken between read-outs, which reaches only an idle
@@ -127,32 +134,34 @@ utilization and is now a locked goal (die area at most 57,435 um2).
 
 ## Targets and measured figures
 
-Figures come from the whole sign-off runs of run 010 (layout of commit
-0b6ffb5 from a clean checkout, sign-off command 1.6d) unless the row names
-another run. All runs are in `runs/runs.csv`.
+Figures of the base come from the whole sign-off run of run 010 (layout of
+commit 0b6ffb5 from a clean checkout), and those of `imm_shrink` from the
+whole sign-off run of run 011 (27b4682, the same layout as 0b11e95), both with
+sign-off command 1.6d, unless the row names another run. All runs are in
+`runs/runs.csv`.
 
 | target (specification) | base (`imm`) | `imm_shrink` | source |
 |---|---|---|---|
-| core_clk 1.0 GHz at SS, setup | WNS +72.4 ps, TNS 0 | WNS +72.4 ps, TNS 0 | sign-off, run 010 |
-| axi_clk 500 MHz at SS, setup | WNS +290.1 ps, TNS 0 | WNS +290.1 ps, TNS 0 | sign-off, run 010 (`runs/010_worst_paths.txt`, `runs/009_worst_paths.txt`) |
-| hold at every corner, functional mode | worst +8.0 ps at FF, +23.3 ps at SS | the same | sign-off, run 010 |
-| scan shift at 100 MHz | setup +4.79 ns at SS; hold **missed**: -34.4 ps at SS, -33.4 ps at FF on `scan_en` paths | the same | sign-off, runs 007 and 010 |
-| routing on M2 to M7, clean | 0 router violations | 0 router violations, 5 nets rerouted by the ECO | flow logs, runs 005 and 009 |
-| DRC and LVS | DRC 0 markers in the judged rules; LVS pass | the same | sign-off, run 010 |
-| static IR drop at most 3% per rail | VDD 2.43%, VSS 2.36% | VDD 2.43%, VSS 2.35% | sign-off, run 010 |
-| power (workload, TT) | 105.8 mW, of which macros 71.0 (70 specified) and clock 8.5 | the same | sign-off, run 010 |
-| clock trees within 30 ps of each other | 5.6 ps apart at SS, 2.0 at FF | the same | `make clock_report`, `make shrink_clock_report`, run 010 |
+| core_clk 1.0 GHz at SS, setup | WNS +72.4 ps, TNS 0 | WNS +72.4 ps, TNS 0 | sign-off, runs 010 and 011 |
+| axi_clk 500 MHz at SS, setup | WNS +290.1 ps, TNS 0 | WNS +290.1 ps, TNS 0 | sign-off, runs 010 and 011 (`runs/010_worst_paths.txt`, `runs/011_worst_paths.txt`) |
+| hold at every corner, functional mode | worst +8.0 ps at FF, +23.3 ps at SS | the same | sign-off, runs 010 and 011 |
+| scan shift at 100 MHz | setup +4.79 ns at SS; hold **missed**: -34.4 ps at SS, -33.4 ps at FF on `scan_en` paths | setup +4.79 ns at SS; hold +23.3 ps at SS, +8.0 ps at FF | sign-off, runs 010 and 011 |
+| routing on M2 to M7, clean | 0 router violations | 0 router violations; 9 nets rerouted by the ECO | flow logs, runs 005, 009 and 011 |
+| DRC and LVS | DRC 0 markers in the judged rules; LVS pass | the same | sign-off, runs 010 and 011 |
+| static IR drop at most 3% per rail | VDD 2.43%, VSS 2.36% | VDD 2.43%, VSS 2.35% | sign-off, runs 010 and 011 |
+| power (workload, TT) | 105.8 mW, of which macros 71.0 (70 specified) and clock 8.5 | 105.8 mW | sign-off, runs 010 and 011 |
+| clock trees within 30 ps of each other | 5.6 ps apart at SS, 2.0 at FF | the same | `make clock_report`, `make shrink_clock_report`, runs 010 and 011 |
 | clock skew and insertion (SS) | core_clk registers: skew 21.9 ps, mean 297.3 ps; axi_clk: 5.4 ps, 302.9 ps | the same | clock reports, run 010 |
-| slew at most 0.32 ns | worst 0.3188 ns (a scan-enable pin) | the same pin, 0.3188 ns | sign-off, run 010 |
-| about 50,000 instances (estimate) | 51,884 synthesized; 70,602 standard cells routed (taps and fill aside) | the same netlist; 70,602 routed | sign-off, run 010 |
+| slew at most 0.32 ns | worst 0.3188 ns (a scan-enable pin) | the same pin, 0.3188 ns | sign-off, runs 010 and 011 |
+| about 50,000 instances (estimate) | 51,884 synthesized; 70,602 standard cells routed (taps and fill aside) | the same netlist and one buffer; 70,603 routed | sign-off, runs 010 and 011 |
 | outline about 2:1, 42% utilization at freeze | 336.582 x 170.640 um; 42.2% at the floorplan, 44.7% routed | 319.734 x 170.640 um (5.006% narrower); 47.1% | floorplan checks, runs 005 and 009 |
 | outline change: north, south and west pins unchanged, east pins in order and spacing | | 0 differences on 604 pins; 4 east pins moved 16.848 um, same layer, y and 0.768 um spacing; south order unchanged | `frozen` (sign-off) and `make shrink_checks`, run 009 |
-| outline change: netlist equivalent, only the eastern fifth changes | | logic 0 changes; 1 cell moved, 7 nets rerouted; 0 instances west of 269.265 um changed | `frozen`, `equiv` and `make shrink_checks`, run 009 |
-| SLVT at most 32% of instances | 0.6% routed | 0.6% | floorplan checks, run 010 |
+| outline change: netlist equivalent, only the eastern fifth changes | | logic 0 changes; 1 cell moved, 1 buffer added, 9 nets rerouted; 0 instances west of 269.265 um changed | `frozen`, `equiv` and `make shrink_checks`, run 011 |
+| SLVT at most 32% of instances | 0.6% routed | 0.6% | floorplan checks, runs 010 and 011 |
 | 216 cycles per iteration at 64 lanes | 216.0 (pass gap 1.3 cycles) | the same RTL | bench, run 010 |
 | coverage 90% of lines and branches | lines 99.2%, branches 97.1% | the same | sign-off, run 010 |
-| mutants caught (85% all, 70% control) | 30 of 30, 19 of 20 (main bench alone: 96.7%, 90%) | the same | sign-off, runs 006 and 010 |
-| scan: 8 chains within 5% | 7 x 2,046 and 2,047 flops, one lockup latch; shift test passes | shift test passes | `make scan_test`, `make shrink_scan_test`, run 010 |
+| mutants caught (85% all, 70% control) | 30 of 30, 19 of 20 (main bench alone: 96.7%, 90%) | the same | sign-off, runs 006, 010 and 011; further draws in run 012 |
+| scan: 8 chains within 5% | 7 x 2,046 and 2,047 flops, one lockup latch; shift test passes | shift test passes | `make scan_test`, `make shrink_scan_test`, runs 010 and 011 |
 | hand-off views | LEF, Liberty SS/TT/FF within 0.6 ps of the block, SPEF, SDC, pin plan | the same | `make handoff`, run 008 and 010 |
 
 ## Building

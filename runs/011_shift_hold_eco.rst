@@ -133,6 +133,16 @@ command's ``rebuilt`` check holds them.
 Not checked
 -----------
 
-The DRC and mutant draws with seeds 2 and 3 were not repeated on this layout.
-Only the default draw ran (no judged DRC marker). The base was not rebuilt or
-rerun here, since none of its files changed.
+The base was not rebuilt here, since none of its files changed. Its release
+run read the layout of run 010's clean rebuild.
+
+Further DRC draws
+-----------------
+
+``signoff run signoff/imm_shrink.toml --only drc --seed N`` with seeds 2 and 3
+on this layout (release 1.1's), side by side at 6 threads, each judged 116 of
+the 576 windows and found no marker in a judged rule (53,014 and 51,049
+markers in the 13 rules that stock blocks break too, which the command does
+not judge). With the default draw of the release runs, three draws of about a
+fifth each have now run on this layout. The mutant draws depend on the RTL
+alone and are in run 012.

@@ -76,7 +76,8 @@ Open:
 - Six survivors of the further mutant draws change nothing that a port or a
   stated rule shows, and stay listed with the reason in run 012 (one of them
   is an equivalent mutant that the command did not prove). The further DRC
-  draws found no marker (run 010, not repeated on run 011's layout).
+  draws (seeds 2 and 3) found no marker on either revision's final layout
+  (runs 010 and 011).
 
 Known weaknesses, listed with their runs:
 

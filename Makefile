@@ -57,13 +57,15 @@ early: views $(FLOW_RESULTS)/3_place.def
 # The base is rebuilt to GDS, the shrunk revision made from it by the ECO,
 # and the hand-off views of both written, since the sign-off holds the
 # committed views to them. Each level is signed off with its own checks,
-# and any failure fails the target.
+# and any failure fails the target. The levels run side by side with
+# SIGNOFF_JOBS jobs each, which two whole runs fit into 48 GB with.
+SIGNOFF_JOBS ?= 6
+
 signoff: views gds
 	status=0; \
 	$(MAKE) --no-print-directory shrink shrink_gds || status=1; \
 	$(MAKE) --no-print-directory handoff || status=1; \
-	$(MAKE) --no-print-directory signoff_base || status=1; \
-	$(MAKE) --no-print-directory signoff_shrink || status=1; \
+	$(MAKE) --no-print-directory -k -j2 signoff_base signoff_shrink || status=1; \
 	exit $$status
 
 # Continuous integration

@@ -6,6 +6,7 @@ FLOW_WORK     ?= $(FLOW_ROOT)/build/flow
 FLOW_VARIANT  ?= base
 FLOW_NETLIST  ?= build/synth/imm.v
 FLOW_SDC      ?= constraints/imm_func.sdc
+FLOW_SHIFT_SDC ?= constraints/imm_shift.sdc
 OPENROAD_EXE  ?= openroad
 PICTURE_EXE   ?= openroad
 
@@ -86,7 +87,7 @@ $(FLOW_REPORTS)/congestion.png: $(FLOW_RESULTS)/5_1_grt.def $(FLOW_DIR)/picture.
 # Detailed route and filler cells
 # The global route is taken as it stands, so the stock do-route, which
 # starts with the global route again, is not used.
-.PHONY: route finish gds def timing scan_test clock_report own_check_faults signoff_base
+.PHONY: route shift finish gds def timing scan_test clock_report scan_enable_slew own_check_faults signoff_base
 
 route: $(FLOW_RESULTS)/5_route.odb
 
@@ -98,8 +99,19 @@ finish: $(FLOW_RESULTS)/6_final.def $(FLOW_REPORTS)/final.png
 
 def: $(FLOW_RESULTS)/6_final.def
 
-$(FLOW_RESULTS)/6_final.def: $(FLOW_RESULTS)/5_route.odb
-	$(FLOW_MAKE) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report
+# Shift-mode repair of the scan enable tree, which the functional
+# constraints hold constant
+shift: $(FLOW_RESULTS)/5_4_shift.odb
+
+$(FLOW_RESULTS)/5_4_shift.odb: $(FLOW_RESULTS)/5_route.odb $(FLOW_DIR)/shift_repair.tcl $(FLOW_SHIFT_SDC)
+	$(FLOW_MAKE) run RUN_SCRIPT=$(FLOW_DIR)/shift_repair.tcl IMM_SHIFT_SDC=$(abspath $(FLOW_SHIFT_SDC)) \
+	  RUN_LOG_NAME_STEM=5_4_shift
+
+# The stock density fill only copies the routed database when no fill rules
+# are given, so the copy is made here from the shift step's database.
+$(FLOW_RESULTS)/6_final.def: $(FLOW_RESULTS)/5_4_shift.odb
+	cp $< $(FLOW_RESULTS)/6_1_fill.odb
+	$(FLOW_MAKE) do-6_1_fill.sdc do-6_final.sdc do-6_report
 
 # Picture of the routed block
 $(FLOW_REPORTS)/final.png: $(FLOW_RESULTS)/6_final.def $(FLOW_DIR)/picture.tcl
@@ -144,6 +156,15 @@ clock_report: $(FLOW_RESULTS)/6_final.def
 	$(FLOW_MAKE) run RUN_SCRIPT=$(FLOW_ROOT)/scripts/clock_report.tcl \
 	  CLOCK_STAGE=6_final RUN_LOG_NAME_STEM=6_clock_report
 
+# Transition on the scan enable tree at the slow corner, 5% under the
+# sign-off limit of 320 ps, on the flow's own extraction
+SCAN_ENABLE_SLEW_PS = 304
+SCAN_ENABLE_SLEW = run RUN_SCRIPT=$(FLOW_ROOT)/scripts/scan_enable_slew.tcl FLOW_ROOT_DIR=$(FLOW_ROOT) \
+  SLEW_STAGE=6_final SLEW_SDC=$(abspath $(FLOW_SHIFT_SDC)) SLEW_LIMIT_PS=$(SCAN_ENABLE_SLEW_PS)
+
+scan_enable_slew: $(FLOW_RESULTS)/6_final.def
+	$(FLOW_MAKE) $(SCAN_ENABLE_SLEW) RUN_LOG_NAME_STEM=6_scan_enable_slew
+
 # The project's own layout checks, each shown to fail on a broken copy of
 # its input (scripts/own_check_faults.py)
 FAULT_WORK = $(FLOW_ROOT)/build/own_check_faults
@@ -155,6 +176,8 @@ own_check_faults: $(FLOW_RESULTS)/3_place.def $(FLOW_RESULTS)/2_floorplan.def $(
 	  --config $(FLOW_DIR)/config.mk
 	python3 $(FLOW_ROOT)/scripts/own_check_faults.py clock --work $(FAULT_WORK) \
 	  --results $(FLOW_RESULTS) --flow-make "$(FLOW_MAKE)"
+	python3 $(FLOW_ROOT)/scripts/own_check_faults.py scan_enable_slew --work $(FAULT_WORK) \
+	  --results $(FLOW_RESULTS) --flow-make "$(FLOW_MAKE) $(SCAN_ENABLE_SLEW)"
 	python3 $(FLOW_ROOT)/scripts/own_check_faults.py scan --work $(FAULT_WORK) \
 	  --netlist $(FLOW_RESULTS)/$(SCAN_STAGE).v --chains $(FLOW_RESULTS)/scan_chains.txt \
 	  --liberty $(SCAN_LIBERTY) --models $(wildcard $(FLOW_ROOT)/rtl/models/*.sv) \
@@ -165,9 +188,10 @@ own_check_faults: $(FLOW_RESULTS)/3_place.def $(FLOW_RESULTS)/2_floorplan.def $(
 # failure fails the target.
 signoff_base: views gds $(FLOW_RESULTS)/6_final.v
 	status=0; \
-	$(SIGNOFF) run signoff/imm.toml $(SIGNOFF_FLAGS) --out build/signoff/imm || status=1; \
+	$(SIGNOFF) run signoff/imm.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out build/signoff/imm || status=1; \
 	$(MAKE) --no-print-directory scan_test || status=1; \
 	$(MAKE) --no-print-directory clock_report || status=1; \
+	$(MAKE) --no-print-directory scan_enable_slew || status=1; \
 	$(MAKE) --no-print-directory check_floorplan || status=1; \
 	$(MAKE) --no-print-directory own_check_faults || status=1; \
 	exit $$status

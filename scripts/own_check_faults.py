@@ -10,6 +10,9 @@ fails on everything is caught too.
              tenth, two south pins swapped, and every cell made SLVT
   clock      clock_report.tcl on the final database: axi_clk's root net
              loaded so that its tree lands late
+  scan_enable_slew
+             scan_enable_slew.tcl on the final database: the net of the
+             scan_en pin loaded so that the tree's first edge is slow
   scan       scan_shift_test.py on the final netlist: the middle scan flop's
              scan input tied low (the unbroken netlist is run by make scan_test)
   shrink     check_shrink.py and check_floorplan.py with the shrunk revision's
@@ -133,6 +136,34 @@ def clock_cases(args, work):
     expect("clock/axi-tree-late", code, text, False, r"trees are over")
 
 
+# Scan enable transition
+
+def scan_enable_slew_cases(args, work):
+    results = Path(args.results)
+    stage = "6_final"
+    broken_stage = "6_fault_slew"
+    for suffix in (".odb", ".spef"):
+        source = results / (stage + suffix)
+        if not source.exists():
+            fail(f"{source} is missing")
+    command = args.flow_make.split() + ["RUN_LOG_NAME_STEM=fault_slew_good"]
+    code, text = run(command, work / "slew_good.log")
+    expect("scan_enable_slew", code, text, True, "")
+    # The broken copy: the same layout, with 60 fF more on the net that the
+    # scan_en pin drives, which slows the edge at the tree's first buffer
+    shutil.copy(results / (stage + ".odb"), results / (broken_stage + ".odb"))
+    shutil.copy(results / (stage + ".spef"), results / (broken_stage + ".spef"))
+    sdc = work / "slew_fault.sdc"
+    sdc.write_text(Path(re.search(r"SLEW_SDC=(\S+)", args.flow_make).group(1)).read_text()
+                   + "\nset_load 60 [get_nets -of_objects [get_ports scan_en]]\n")
+    command = [word for word in args.flow_make.split() if not word.startswith(("SLEW_STAGE=", "SLEW_SDC="))]
+    command += [f"SLEW_STAGE={broken_stage}", f"SLEW_SDC={sdc}", "RUN_LOG_NAME_STEM=fault_slew"]
+    code, text = run(command, work / "slew_fault.log")
+    for suffix in (".odb", ".spef"):
+        (results / (broken_stage + suffix)).unlink()
+    expect("scan_enable_slew/port-net-loaded", code, text, False, r"scan enable pins are over")
+
+
 # Scan shift test
 
 def break_chain(netlist):
@@ -236,7 +267,7 @@ def shrink_cases(args, work):
 
 def main():
     parser = argparse.ArgumentParser(description=__doc__, formatter_class=argparse.RawDescriptionHelpFormatter)
-    parser.add_argument("case", choices=["floorplan", "clock", "scan", "shrink"])
+    parser.add_argument("case", choices=["floorplan", "clock", "scan_enable_slew", "scan", "shrink"])
     parser.add_argument("--work", required=True)
     parser.add_argument("--placed-def")
     parser.add_argument("--floorplan-def")
@@ -244,7 +275,7 @@ def main():
     parser.add_argument("--base-def", help="final DEF of the base (shrink)")
     parser.add_argument("--floorplan-args", default="", help="floorplan check options of the revision (shrink)")
     parser.add_argument("--results", help="flow results folder (clock)")
-    parser.add_argument("--flow-make", help="command that runs a script in the stock flow (clock)")
+    parser.add_argument("--flow-make", help="command that runs a script in the stock flow (clock, scan_enable_slew)")
     parser.add_argument("--netlist")
     parser.add_argument("--chains")
     parser.add_argument("--liberty", nargs="*", default=[])
@@ -253,8 +284,8 @@ def main():
     args = parser.parse_args()
     work = Path(args.work)
     work.mkdir(parents=True, exist_ok=True)
-    {"floorplan": floorplan_cases, "clock": clock_cases, "scan": scan_cases,
-     "shrink": shrink_cases}[args.case](args, work)
+    {"floorplan": floorplan_cases, "clock": clock_cases, "scan_enable_slew": scan_enable_slew_cases,
+     "scan": scan_cases, "shrink": shrink_cases}[args.case](args, work)
     print(f"FAULT CHECK PASS: {args.case}")
 
 

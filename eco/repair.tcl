@@ -1,8 +1,24 @@
 # Timing repair of the shrunk block, in the eastern fifth only
 
+# The step runs once a mode, each in a session of its own: the functional
+# constraints hold scan_en constant, and sourcing the shift constraints on top
+# of them would leave it so.
 source $::env(SCRIPTS_DIR)/load.tcl
 source [file dirname [info script]]/common.tcl
-load_design 7_3_route.odb 7_0_base.sdc
+set mode $::env(ECO_REPAIR_MODE)
+if {$mode eq "func"} {
+  set stage 7_4
+  load_design 7_3_route.odb 7_0_base.sdc
+  set output 7_4_repair.odb
+} else {
+  set stage 7_5
+  source $::env(SCRIPTS_DIR)/read_liberty.tcl
+  read_db $::env(RESULTS_DIR)/7_4_repair.odb
+  set ::clock_tree_built 1
+  source $::env(SHRINK_SHIFT_SDC)
+  source $::env(PLATFORM_DIR)/setRC.tcl
+  set output 7_5_shift.odb
+}
 set_propagated_clock [all_clocks]
 
 set block [ord::get_db_block]
@@ -38,7 +54,7 @@ proc extract_and_report {stage} {
   utl::info FLW 823 "$stage: $slew slew and $cap capacitance violations."
   return [list {*}$worst [expr {$slew + $cap}]]
 }
-lassign [extract_and_report 7_4_before] worst_setup worst_hold electrical
+lassign [extract_and_report ${stage}_before] worst_setup worst_hold electrical
 
 # Fence
 # Cells west of the eastern fifth and nets wholly inside that part are left
@@ -90,7 +106,7 @@ if {$worst_hold < $::env(HOLD_SLACK_MARGIN)} {
 
 legalize_east $movable_from
 global_route -end_incremental
-detailed_route -output_drc $::env(REPORTS_DIR)/7_4_route_drc.rpt -or_seed $::env(OR_SEED) -verbose 1
+detailed_route -output_drc $::env(REPORTS_DIR)/${stage}_route_drc.rpt -or_seed $::env(OR_SEED) -verbose 1
 
 foreach inst $west_cells {
   $inst setDoNotTouch 0
@@ -98,6 +114,12 @@ foreach inst $west_cells {
 foreach net $west_nets {
   $net setDoNotTouch 0
 }
-extract_and_report 7_4_after
+lassign [extract_and_report ${stage}_after] worst_setup worst_hold electrical
 
-write_db $::env(RESULTS_DIR)/7_4_repair.odb
+# A shift hold miss left here lies in the west, where the base must mend it
+if {$mode ne "func" && $worst_hold < $::env(HOLD_SLACK_MARGIN)} {
+  utl::error FLW 824 [format "Shift hold slack %.1f ps stays under the %s ps margin." \
+    $worst_hold $::env(HOLD_SLACK_MARGIN)]
+}
+
+write_db $::env(RESULTS_DIR)/$output

@@ -13,10 +13,8 @@ SHRINK_FRACTION     = 0.05
 SHRINK_MOVABLE_FROM = 0.8
 SHRINK_BASE_WIDTH   = 336.582
 
-# Shift-mode hold repair of paths wholly west of the eastern fifth: the
-# branch is led through a buffer just inside the eastern fifth.
-SHRINK_SHIFT_SDC     = $(FLOW_ROOT)/constraints/imm_shift.sdc
-SHRINK_DETOUR_BUFFER = BUFx12f_ASAP7_75t_L
+# Shift-mode constraints of the repair's second session
+SHRINK_SHIFT_SDC = $(FLOW_ROOT)/constraints/imm_shift.sdc
 
 SHRINK_MAKE = $(MAKE) -j1 --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(FLOW_DIR)/config.mk \
@@ -29,10 +27,9 @@ SHRINK_MAKE = $(MAKE) -j1 --no-print-directory -f $(FLOW_HOME)/Makefile \
   SHRINK_FRACTION=$(SHRINK_FRACTION) \
   SHRINK_MOVABLE_FROM=$(SHRINK_MOVABLE_FROM) \
   SHRINK_BASE_WIDTH=$(SHRINK_BASE_WIDTH) \
-  SHRINK_SHIFT_SDC=$(SHRINK_SHIFT_SDC) \
-  SHRINK_DETOUR_BUFFER=$(SHRINK_DETOUR_BUFFER)
+  SHRINK_SHIFT_SDC=$(SHRINK_SHIFT_SDC)
 
-.PHONY: shrink shrink_gds shrink_timing shrink_scan_test shrink_clock_report shrink_checks \
+.PHONY: shrink shrink_gds shrink_timing shrink_scan_test shrink_clock_report shrink_scan_enable_slew shrink_checks \
   shrink_own_check_faults signoff_shrink
 
 shrink: $(SHRINK_RESULTS)/6_final.def $(SHRINK_REPORTS)/final.png
@@ -55,17 +52,16 @@ $(SHRINK_RESULTS)/7_2_clock.odb: $(SHRINK_RESULTS)/7_1_outline.odb $(ECO_DIR)/cl
 $(SHRINK_RESULTS)/7_3_route.odb: $(SHRINK_RESULTS)/7_2_clock.odb $(ECO_DIR)/route.tcl
 	$(SHRINK_MAKE) run RUN_SCRIPT=$(ECO_DIR)/route.tcl RUN_LOG_NAME_STEM=7_3_route
 
-# Timing repair in the eastern fifth
+# Timing repair in the eastern fifth, in functional mode, then in shift mode
 $(SHRINK_RESULTS)/7_4_repair.odb: $(SHRINK_RESULTS)/7_3_route.odb $(ECO_DIR)/repair.tcl $(ECO_DIR)/common.tcl
-	$(SHRINK_MAKE) run RUN_SCRIPT=$(ECO_DIR)/repair.tcl RUN_LOG_NAME_STEM=7_4_repair
+	$(SHRINK_MAKE) run RUN_SCRIPT=$(ECO_DIR)/repair.tcl ECO_REPAIR_MODE=func RUN_LOG_NAME_STEM=7_4_repair
 
-# Hold repair in shift mode where the whole path lies in the west
-$(SHRINK_RESULTS)/7_5_hold.odb: $(SHRINK_RESULTS)/7_4_repair.odb $(ECO_DIR)/scan_hold.tcl $(ECO_DIR)/common.tcl \
+$(SHRINK_RESULTS)/7_5_shift.odb: $(SHRINK_RESULTS)/7_4_repair.odb $(ECO_DIR)/repair.tcl $(ECO_DIR)/common.tcl \
   $(SHRINK_SHIFT_SDC)
-	$(SHRINK_MAKE) run RUN_SCRIPT=$(ECO_DIR)/scan_hold.tcl RUN_LOG_NAME_STEM=7_5_hold
+	$(SHRINK_MAKE) run RUN_SCRIPT=$(ECO_DIR)/repair.tcl ECO_REPAIR_MODE=shift RUN_LOG_NAME_STEM=7_5_shift
 
 # Fill, then the stock final report and GDS merge of the new variant
-$(SHRINK_RESULTS)/6_1_fill.odb: $(SHRINK_RESULTS)/7_5_hold.odb $(ECO_DIR)/finish.tcl
+$(SHRINK_RESULTS)/6_1_fill.odb: $(SHRINK_RESULTS)/7_5_shift.odb $(ECO_DIR)/finish.tcl
 	$(SHRINK_MAKE) run RUN_SCRIPT=$(ECO_DIR)/finish.tcl RUN_LOG_NAME_STEM=7_6_finish
 	cp $(SHRINK_RESULTS)/7_0_base.sdc $(SHRINK_RESULTS)/6_1_fill.sdc
 	cp $(SHRINK_RESULTS)/7_0_base.sdc $(SHRINK_RESULTS)/6_final.sdc
@@ -100,6 +96,9 @@ shrink_clock_report: $(SHRINK_RESULTS)/6_final.def
 	$(SHRINK_MAKE) run RUN_SCRIPT=$(FLOW_ROOT)/scripts/clock_report.tcl \
 	  CLOCK_STAGE=6_final RUN_LOG_NAME_STEM=6_clock_report
 
+shrink_scan_enable_slew: $(SHRINK_RESULTS)/6_final.def
+	$(SHRINK_MAKE) $(SCAN_ENABLE_SLEW) RUN_LOG_NAME_STEM=6_scan_enable_slew
+
 # The shrunk revision's own checks
 # The floorplan check keeps the base's lines for the pins and macros that
 # may not move (90% of the base die and core), reads the core from the rows,
@@ -121,9 +120,10 @@ shrink_own_check_faults: $(SHRINK_RESULTS)/6_final.def
 # Sign-off of the shrunk revision, with its own checks
 signoff_shrink: views $(SHRINK_RESULTS)/6_final.gds
 	status=0; \
-	$(SIGNOFF) run signoff/imm_shrink.toml $(SIGNOFF_FLAGS) --out build/signoff/imm_shrink || status=1; \
+	$(SIGNOFF) run signoff/imm_shrink.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out build/signoff/imm_shrink || status=1; \
 	$(MAKE) --no-print-directory shrink_scan_test || status=1; \
 	$(MAKE) --no-print-directory shrink_clock_report || status=1; \
+	$(MAKE) --no-print-directory shrink_scan_enable_slew || status=1; \
 	$(MAKE) --no-print-directory shrink_checks || status=1; \
 	$(MAKE) --no-print-directory shrink_own_check_faults || status=1; \
 	exit $$status

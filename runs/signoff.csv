@@ -2,24 +2,24 @@ name,figure,value
 imm,bench_cycles_per_iteration,216
 imm,bench_lanes,64
 imm,bench_pass_gap_cycles,1.3
-imm,cell_area_um2,11082.1
+imm,cell_area_um2,11082.7
 imm,core_area_um2,55261.8
 imm,cycles_per_iteration_at_64_lanes,216
 imm,die_area_um2,57434.4
 imm,excepted_endpoints,8
 imm,exceptions,11
-imm,hold_slack_ns,-0.034419
+imm,hold_slack_ns,0.008015
 imm,max_delays_ns,1
 imm,period_ns,1
 imm,power_mw,105.759
 imm,setup_slack_ns,0.07239
 imm,synth_cells,51884
 imm,timed_endpoints,87410
-imm,wire_length_um,735949
+imm,wire_length_um,735963
 imm_shrink,bench_cycles_per_iteration,216
 imm_shrink,bench_lanes,64
 imm_shrink,bench_pass_gap_cycles,1.3
-imm_shrink,cell_area_um2,11082.4
+imm_shrink,cell_area_um2,11082.7
 imm_shrink,core_area_um2,52459.7
 imm_shrink,cycles_per_iteration_at_64_lanes,216
 imm_shrink,die_area_um2,54559.4
@@ -28,8 +28,8 @@ imm_shrink,exceptions,11
 imm_shrink,hold_slack_ns,0.008015
 imm_shrink,max_delays_ns,1
 imm_shrink,period_ns,1
-imm_shrink,power_mw,105.76
+imm_shrink,power_mw,105.759
 imm_shrink,setup_slack_ns,0.07239
 imm_shrink,synth_cells,51884
 imm_shrink,timed_endpoints,87410
-imm_shrink,wire_length_um,736383
+imm_shrink,wire_length_um,735896

@@ -8,9 +8,12 @@ Findings R1 to R14 came from that review. A second
 reading of the corrected plan, again on paper, found cases S1 to S5. The plan
 for the outline change and the hand-off was reviewed the same way. Four of its
 cases held (T1, T3, T4 and T5) and are listed, and case T2 did not hold. The
+plan's late changes after release 1.1 were reviewed the same way, and cases
+U1 to U3 concern the base's shift-mode repair. The
 fixes of R and S are in the design plan and the interface specification. Those
 of T are in the plan's section Shrunk revision, the integration notes, the
-constraints and the floorplan check. Later changes to the architecture get the
+constraints and the floorplan check, and those of U in the plan's section
+Scan enable in shift mode. Later changes to the architecture get the
 same review.
 
 Runs named ``test=...`` are testbench runs. The others are runs of the flow.
@@ -214,7 +217,8 @@ Runs named ``test=...`` are testbench runs. The others are runs of the flow.
      - None in the base, which stays frozen, and the figure is listed as a
        known weakness. imm_shrink reports the same figure and repairs it in
        the ECO if it is over the limit.
-     - electrical check, runs 005 and 009
+     - electrical check, runs 005 and 009. Since release 1.2 the base's
+       shift-mode step repairs that tree (case U2, run 013)
    * - T5
      - Once ``scan_en`` is timed in shift mode instead of held constant, the
        crossings check searches that mode as well, and the reset synchronizers'
@@ -224,7 +228,46 @@ Runs named ``test=...`` are testbench runs. The others are runs of the flow.
        entry and gives ``scan_en`` an input delay in shift. It changes the
        constraints and the sign-off configuration, not the layout.
      - timing, crossings, sdc and constrained checks on the base layout,
-       run 007 (crossings pass; the newly timed ``scan_en`` paths miss hold
-       by up to 34.4 ps, run 010). The base lists the miss as pending. The
-       shrunk revision's ECO leads that branch through a buffer in its
-       eastern fifth and signs off, run 011.
+       run 007 (crossings pass). The fix was taken as a change of constraints
+       only, and it was not: the newly timed ``scan_en`` paths missed hold by
+       up to 34.4 ps in the frozen layout (run 010), and a layout change was
+       needed. The shrunk revision first led that branch through a buffer
+       (run 011). Since release 1.2 the base's own shift-mode step mends the
+       tree, and both revisions pass hold/shift at SS, TT and FF (run 013).
+   * - U1
+     - Shift timing sourced into the post-route hold stage would time nothing
+       new. That stage runs with the functional constraints, where
+       ``scan_en`` is held at 0, and the shift constraints add no case
+       analysis that would free it, so the hold repair finds none of the
+       misses and ends normally. Without the shrunk revision's detour, that
+       revision would then miss shift hold again.
+     - high
+     - The base's shift-mode step reads the routed block in a session of its
+       own with the shift constraints alone, and stops with an error on any
+       shift hold end under the margin. The detour stage was removed only
+       after the mended base passed hold/shift in sign-off at every corner,
+       and the ECO's repair now times each mode in a session of its own.
+     - sign-off hold/shift at SS, TT and FF on both revisions, run 013
+   * - U2
+     - A hold repair gives the ``scan_en`` tree no slew margin. Its slowest
+       pin (0.319 ns at sign-off, 0.329 ns on the flow's extraction) was never
+       sized because the flow leaves nets under case analysis alone, and the
+       sign-off command holds only the 0.32 ns limit.
+     - medium
+     - The same step repairs the tree's slew in shift mode before its hold,
+       and an own check holds every pin of the tree to 0.304 ns at SS on the
+       flow's extraction.
+     - ``make scan_enable_slew`` (failed on the release 1.1 base at 0.329 ns
+       and on a broken input, passes at 0.213 ns), electrical check, run 013
+   * - U3
+     - Adding shift ends to the functional hold repair would change what it
+       repairs over the whole die, where functional hold at FF is only a few
+       picoseconds above the margin, and the route stage's make rule does
+       not depend on the shift constraints.
+     - medium
+     - The functional repair stays as it was, and the shift step follows it,
+       may change only the ``scan_en`` tree, and has the shift constraints as
+       a make prerequisite. The mended base is compared with the release 1.1
+       DEF and its functional figures are recorded before and after.
+     - DEF comparison (9 cells and 11 nets, all the step's own) and the
+       before-and-after table, run 013

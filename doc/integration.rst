@@ -18,15 +18,13 @@ Revisions
 
 The chip uses the shrunk revision ``imm_shrink``. It is the base with 16.848 um
 removed at the east edge, at full height, to make room for the grown soft-output
-detector east of it. The base is the frozen database from which the shrink is
-made by an ECO. It was signed off in run 005, before the shift constraints
-timed ``scan_en``, and now misses hold on ``scan_en`` in shift mode (section
-Scan). Its netlist is equivalent to the shrink's, which has one buffer more, and it
-fits only a chip plan that still gives the block its full width.
+detector east of it. The base is the database from which the shrink is made by
+an ECO, and it fits only a chip plan that still gives the block its full width.
+Both revisions are signed off at release 1.2 (run 013), and their netlists are
+the same.
 
 The two revisions differ only at the east edge, in the eastern fifth of the
-base (east of x = 269.266 um), and in the wires of the one ``scan_en`` branch
-that the shrunk revision leads through a buffer in that fifth. North, south and west pins, the macros and the
+base (east of x = 269.266 um). North, south and west pins, the macros and the
 supply pins are at the same places in both. The design plan, section Shrunk
 revision, describes the change.
 
@@ -50,10 +48,8 @@ revision, describes the change.
      - 336.582
      - 319.734
 
-The measured figures of the two revisions are below. The base's come from the
-whole sign-off run of run 010 on a layout rebuilt from a clean checkout (they
-equal those of run 005 but for the shift-mode hold of ``scan_en``, which run
-005 did not time), and the shrunk revision's from run 011.
+The measured figures of the two revisions are below, from the whole sign-off
+runs of run 013 on layouts rebuilt from a clean checkout of release 1.2.
 
 .. list-table::
    :header-rows: 1
@@ -63,14 +59,14 @@ equal those of run 005 but for the shift-mode hold of ``scan_en``, which run
      - base
      - ``imm_shrink``
    * - sign-off
-     - not signed off: one open item (``scan_en`` hold in shift mode)
+     - SIGNOFF PASS, also at the release bars
      - SIGNOFF PASS, also at the release bars
    * - utilization after routing
      - 44.7%
      - 47.1%
    * - standard cells routed (taps and fill aside)
-     - 70,602
-     - 70,603
+     - 70,610
+     - 70,610
    * - SLVT share of instances
      - 0.6%
      - 0.6%
@@ -84,7 +80,7 @@ equal those of run 005 but for the shift-mode hold of ``scan_en``, which run
      - +8.0 ps
      - +8.0 ps
    * - worst hold in shift mode (SS and FF)
-     - -34.4 ps and -33.4 ps, on ``scan_en``
+     - +23.3 ps and +8.0 ps
      - +23.3 ps and +8.0 ps
    * - static IR drop, VDD and VSS
      - 2.43% and 2.36%
@@ -105,8 +101,8 @@ equal those of run 005 but for the shift-mode hold of ``scan_en``, which run
      - 5.6 ps
      - 5.6 ps
    * - worst slew (limit 0.32 ns)
-     - 0.3188 ns, a scan-enable pin
-     - 0.3188 ns, the same pin
+     - 0.2335 ns, a hold buffer
+     - 0.2335 ns, the same pin
    * - pin difference with the base on the north, south and west edges
      - \-
      - none (604 pins)
@@ -256,16 +252,8 @@ input as well, against both clocks (run 007). In functional mode each
 ``scan_out`` bit shows the last flop of its chain, and its value is not
 specified.
 
-The shrunk revision, which the chip uses, meets the shift budget on
-``scan_en`` at every corner (run 011). The base does not: with ``scan_en``
-changing at the mean clock arrival (0 ps), its SE pins of
-``u_decoder.sign_read_register`` fail hold by up to 34.4 ps at SS and 33.4 ps
-at FF (run 010), because the layout's repair never timed ``scan_en``. The
-shrunk revision's ECO leads that branch through a buffer in its eastern fifth.
-A chip that uses the base must change ``scan_en`` no earlier than 35 ps after
-the clock edge at the block's registers, for example by launching it from a
-flop whose clock is not earlier than the block's, and check that in its own
-shift-mode timing.
+Both revisions meet the shift budget on ``scan_en`` as stated, with
+``scan_en`` changing at the mean clock arrival, at every corner (run 013).
 
 Power
 -----
@@ -367,11 +355,8 @@ Known weaknesses
 
 * The macros are the kit's placeholder SRAMs with typical-only timing views, so
   timing through them, the macro power and the IR drop are estimates.
-* In scan shift mode ``scan_en`` misses hold by up to 34.4 ps (SS) on the SE
-  pins of ``u_decoder.sign_read_register``, in both revisions (section Scan).
-* A scan-enable pin has 0.3188 ns of slew against the 0.32 ns limit, in both
-  revisions (runs 005 and 009). The base stays frozen, and the outline change
-  left that net as it was.
+* Functional hold at FF is +8.0 ps in both revisions, a few picoseconds of
+  which a flat timing of the chip may take (run 013).
 * The kit has one set of RC rules, so the SS and FF models differ in their cells
   only.
 * The paths between ``core_clk`` and ``axi_clk`` are guarded at the chip level

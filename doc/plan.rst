@@ -522,6 +522,36 @@ holds both synchronized resets inactive, and is held at 1 in shift and at 0 in
 func. In shift both clocks run at 100 MHz and every scan port has 3.0 ns outside
 the block.
 
+Scan enable in shift mode
+-------------------------
+
+The functional constraints hold ``scan_en`` at 0, so every repair of the
+layout flow, the post-route hold stage included, leaves the ``scan_en`` tree
+untimed. In shift mode, where ``scan_en`` is an input timed against both
+clocks, the first branch of that tree missed hold: the port's first buffer
+(x = 11.9 um) drives SE pins of ``u_decoder.sign_read_register`` within 40 ps,
+while their clock comes late through the decoder's datapath clock gate, so they
+missed by up to 34.4 ps at SS and 33.4 ps at FF. The tree's slowest pin also
+had 0.319 ns of slew against the 0.32 ns limit, since the flow's repair leaves
+nets under case analysis alone.
+
+A shift-mode step therefore follows the post-route hold stage
+(``flow/shift_repair.tcl``, stage 5_4_shift). It reads the routed block in a
+session of its own with the shift constraints alone, because sourcing them on
+top of the functional ones leaves ``scan_en`` constant. Every cell and net
+outside the ``scan_en`` tree is held, and the tree's slew is repaired first
+(20% under the limit, as in the flow), then its hold to the flow's 5 ps margin
+at both corners. The new cells are legalized with every other cell locked, and
+only their nets are routed again. The step stops with an error if a shift hold
+end stays under the margin. In functional mode the tree is constant, so the
+functional timing keeps its figures, and the stages before the step are
+unchanged.
+
+On the release 1.1 base the step adds seven BUFx2 on the ``scan_en`` port's
+net beside the first buffer and one slew buffer, and resizes one buffer (run
+013). The tree's slew is then held to 0.304 ns at SS, 5% under the limit, by an
+own check on the flow's extraction (``make scan_enable_slew``).
+
 Floorplan
 ---------
 
@@ -962,34 +992,11 @@ Clock tree, routing and timing
 The clock tree is repaired only where its leaves moved, and the rest of both
 trees keeps its buffers and wires. Nets touched by the move are rerouted
 incrementally, and every other net keeps its wires. Timing is repaired in the
-eastern fifth only. The worst slew of the base, 0.319 ns against the 0.32 ns
-limit on a scan-enable pin, is reported for the shrunk revision too and repaired
-in the ECO if it is over.
-
-Shift-mode hold on ``scan_en``
-~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
-
-The base's layout flow held ``scan_en`` at 0, so its repair never timed the
-paths from ``scan_en`` to the SE pins. Timed in shift mode (run 007), the first
-branch of the ``scan_en`` tree misses hold. The port's first buffer
-``rebuffer1692`` (x = 11.9 um) drives four SE pins of
-``u_decoder.sign_read_register`` and the buffer ``rebuffer1693``, which drives
-58 more, all at x = 25 to 31 um. Their data path is under 40 ps long, while
-their clock comes late through the decoder's datapath clock gate, so they
-missed hold by up to 34.4 ps at SS and 33.4 ps at FF (run 010).
-
-Every cell of these paths lies west of the eastern fifth, where nothing may
-change, so their only delay can come from wire. The ECO's stage
-``eco/scan_hold.tcl`` times the repaired block in shift mode, takes each hold
-miss whose path lies wholly in the west, and leads the load pins that follow
-the path's first cell through one BUFx12f placed just inside the eastern fifth
-(x = 270.3 um, at the loads' height). The two legs, 272 and 256 um long, add
-about 175 ps at SS and 145 ps at FF to those five loads, and their ends now hold
-by +144.6 ps at SS and +119.5 ps at FF with a slew of about 0.22 ns (the ECO's
-own extraction, run 011). Shift setup on ``scan_en`` keeps over 6 ns at
-100 MHz, and in functional mode ``scan_en`` is constant. The buffer itself stays inside the area that may
-change, no cell in the west moves, and only the split net is rerouted there.
-The frozen base keeps its miss (``signoff/pending``).
+eastern fifth only, once with the functional constraints and once with the
+shift constraints, each in a session of its own. The shift session stops with
+an error if a shift hold end stays under the 5 ps margin, because such a miss
+lies in the west and must be mended in the base (section Scan enable in shift
+mode). On the mended base neither session finds anything to repair.
 
 Checks
 ~~~~~~

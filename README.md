@@ -14,81 +14,75 @@ at RTL freeze. The shrunk revision (`imm_shrink`) is the base with 16.848 um cut
 off its east edge for the neighbouring block, made by an ECO on the routed base
 database. The chip uses `imm_shrink`.
 
-![Shrunk revision, routed (run 011): the 24 macros and the logic between
-them; the base, 16.848 um wider, is in
-runs/images/005_final.png](runs/images/011_final.png)
+![Shrunk revision, routed (run 013, release 1.2): the 24 macros and the logic
+between them; the base, 16.848 um wider, is in
+runs/images/005_final.png](runs/images/013_final.png)
 
 The design is described in `doc/plan.rst` (with the shrunk revision in its
 section Shrunk revision), its ports and registers in `doc/interface.rst`, the
 review of the plan in `doc/design_review.rst`, and what the chip must do around
 the block in the integration notes, `doc/integration.rst`.
 
-## Status: release 1.1
+## Status: release 1.2
 
-Release 1.1 is commit 0b11e95: the sources, scripts, views, configurations,
+Release 1.2 is commit a2dcc5d: the sources, scripts, views, configurations,
 pending list and recorded figures that the release runs read. Later commits
 add records and documents only. Each revision's results are in
 `views/imm/signoff.rst` and `views/imm_shrink/signoff.rst`.
 
-**The shrunk revision `imm_shrink`, which the chip uses, is signed off.** The
-sign-off command ran whole on it and gave SIGNOFF PASS, and so did its
-`--release` run at 0b11e95 (run 011, `runs/011_shift_hold_eco.rst`; the ECO
-itself is run 009, `runs/009_shrink_eco.rst`).
+**Both revisions are signed off.** A `make signoff` from a clean checkout
+rebuilt both to GDS with their hand-off views, and the whole sign-off command
+gave SIGNOFF PASS on each (run 013, `runs/013_base_shift_repair.rst`). The
+`--release` runs of both at a2dcc5d are recorded there too.
 
-**The base `imm` is not signed off.** Every check passes on it except one: in
-scan shift mode, `scan_en` misses hold by 34.4 ps at SS, 34.2 ps at TT and
-33.4 ps at FF on the SE pins of `u_decoder.sign_read_register` (runs 007 and
-010). The shift constraints time `scan_en` since run 007. Before that, both
-modes held it by case analysis, and so does the layout flow, whose repair
-therefore never saw these paths. The base is frozen as the ECO's start, so
-the item stands in `signoff/pending` with its figures and cause, and its
-release run fails on it alone. The shrunk revision's ECO mends those paths by
-leading their branch through a buffer in its eastern fifth, the only part of
-the die it may change (`eco/scan_hold.tcl`, run 011).
+Since release 1.1 the base has its own shift-mode step after the routed hold
+stage (`flow/shift_repair.tcl`). The layout flow's repairs read the functional
+constraints, where `scan_en` is held at 0, so the `scan_en` tree had never been
+timed, and in shift mode its first branch missed hold by up to 34.4 ps. The
+step times the routed base with the shift constraints alone and repairs only
+that tree, for hold and slew: seven hold buffers, one slew buffer and one
+resized buffer. The release 1.1 DEF and the new one differ by exactly those
+cells and their 11 nets. The shrunk revision is the outline ECO run again on
+the mended base, without the detour stage of release 1.1, and its repair now
+times both modes.
 
 Closed:
 
-- `imm_shrink`: every check of the sign-off command, at the release bars
-  (run 011).
-- The base: every check but the one above (run 010). All passed in run 005,
-  under the earlier shift constraints.
-- The outline change (runs 009 and 011): die 319.734 x 170.640 um, 47.1%
-  utilization, one cell moved, one buffer added (the shift-hold detour),
-  nine nets rerouted. The pin comparison with the base shows no difference on
-  the north, south and west edges (`frozen` pins and pin order: 0 changes;
-  604 pins unchanged in `make shrink_checks`), and the four east pins moved
-  16.848 um west in the same order, layer, y and 0.768 um spacing. The
-  south-edge pin order is unchanged from the base. No instance west of the
-  eastern fifth moved, changed size or was removed.
-- The hand-off views of both revisions (`make handoff`, runs 008 and 011): GDS,
+- Every check of the sign-off command on both revisions, at the release bars
+  (run 013). Shift-mode hold is +23.3, +15.1 and +8.0 ps at SS, TT and FF on
+  both, and the worst slew of the block is 0.2335 ns at SS, on a hold buffer.
+- The outline change (runs 009 and 013): die 319.734 x 170.640 um, 47.1%
+  utilization, one cell moved and nothing added, seven nets rerouted. The pin
+  comparison with the base shows no difference on the north, south and west
+  edges (`frozen` pins and pin order: 0 changes; 604 pins unchanged in
+  `make shrink_checks`), and the four east pins moved 16.848 um west in the
+  same order, layer, y and 0.768 um spacing. The south-edge pin order is
+  unchanged from the base. No instance west of the eastern fifth moved,
+  changed size or was removed.
+- The hand-off views of both revisions (`make handoff`, runs 008 and 013): GDS,
   LEF abstract, Liberty at SS, TT and FF (each model within 0.6 ps of the
   block), netlist, SPEF, SDC and pin plan. The abstracts, models and pin plans
   are committed in `views/imm` and `views/imm_shrink`, and the sign-off
   command holds them to the rebuilt ones (`rebuilt`: 5 of 5 on each).
 - The project's own checks pass on both revisions, and each was seen to fail on
   a broken input (`make own_check_faults`, `make shrink_own_check_faults`).
-- Four of the ten survivors of the further mutant draws (seeds 2 and 3, run
-  010) are caught by new tests (run 012).
+  New since release 1.1: the scan enable tree's slew held to 0.304 ns at SS on
+  the flow's extraction (`make scan_enable_slew`), which failed on the release
+  1.1 base (0.329 ns).
 
 Open:
 
-- The base's `scan_en` hold misses in shift mode, as above.
 - Six survivors of the further mutant draws change nothing that a port or a
   stated rule shows, and stay listed with the reason in run 012 (one of them
   is an equivalent mutant that the command did not prove). The further DRC
-  draws (seeds 2 and 3) found no marker on either revision's final layout
-  (runs 010 and 011).
+  draws (seeds 2 and 3) found no marker on either revision's layout of
+  release 1.1 (runs 010 and 011); they were not repeated on release 1.2.
 
 Known weaknesses, listed with their runs:
 
-- The worst slew of the block is 0.3188 ns against the 0.32 ns limit, on a
-  scan-enable pin (`u_decoder.post_read_register[170]/SE`), in both revisions
-  (runs 005, 009 and 011). The base stays frozen, and the outline change left
-  that net as it was.
-- In `imm_shrink`, one `scan_en` branch runs about 530 um through the
-  eastern fifth and back, because its buffers lie in the west, which the ECO
-  may not change. Its far end has 0.23 ns of slew and over 6 ns of shift
-  setup slack (run 011).
+- Functional hold at FF is +8.0 ps, 3 ps over the flow's 5 ps repair margin,
+  and a block timed flat in its top loses a few picoseconds of hold (runs 005
+  and 013).
 - One mutant survives the bench (runs 003, 005 and 006), with the scores
   above the sign-off bars: an inverted bit of the decoder's read-out word
   index on the arm taken between read-outs, which reaches only an idle
@@ -110,7 +104,6 @@ Known weaknesses, listed with their runs:
   their cells only.
 - The sign-off DRC deck judges a draw of the die's windows in each run (about
   a fifth), and does not judge the 12 or 13 rules that stock blocks break too.
-  Three draws were run on each revision (run 010).
 - The sign-off command's RTL check proved the next state of 16,369 of the
   16,373 registers; the other four (layer parity bits of the syndrome check)
   showed no difference in 64 random runs of 20,000 cycles but are not proved
@@ -135,35 +128,34 @@ utilization and is now a locked goal (die area at most 57,435 um2).
 
 ## Targets and measured figures
 
-Figures of the base come from the whole sign-off run of run 010 (layout of
-commit 0b6ffb5 from a clean checkout), and those of `imm_shrink` from the
-whole sign-off run of run 011 (27b4682, the same layout as 0b11e95), both with
-sign-off command 1.6d, unless the row names another run. All runs are in
-`runs/runs.csv`.
+Every figure comes from run 013: the whole sign-off runs of both revisions
+in the clean-checkout `make signoff` of eaf0f5f (the layouts of release 1.2,
+a2dcc5d), with sign-off command 1.6d, and that build's own checks, unless the
+row names another run. All runs are in `runs/runs.csv`.
 
 | target (specification) | base (`imm`) | `imm_shrink` | source |
 |---|---|---|---|
-| core_clk 1.0 GHz at SS, setup | WNS +72.4 ps, TNS 0 | WNS +72.4 ps, TNS 0 | sign-off, runs 010 and 011 |
-| axi_clk 500 MHz at SS, setup | WNS +290.1 ps, TNS 0 | WNS +290.1 ps, TNS 0 | sign-off, runs 010 and 011 (`runs/010_worst_paths.txt`, `runs/011_worst_paths.txt`) |
-| hold at every corner, functional mode | worst +8.0 ps at FF, +23.3 ps at SS | the same | sign-off, runs 010 and 011 |
-| scan shift at 100 MHz | setup +4.79 ns at SS; hold **missed**: -34.4 ps at SS, -33.4 ps at FF on `scan_en` paths | setup +4.79 ns at SS; hold +23.3 ps at SS, +8.0 ps at FF | sign-off, runs 010 and 011 |
-| routing on M2 to M7, clean | 0 router violations | 0 router violations; 9 nets rerouted by the ECO | flow logs, runs 005, 009 and 011 |
-| DRC and LVS | DRC 0 markers in the judged rules; LVS pass | the same | sign-off, runs 010 and 011 |
-| static IR drop at most 3% per rail | VDD 2.43%, VSS 2.36% | VDD 2.43%, VSS 2.35% | sign-off, runs 010 and 011 |
-| power (workload, TT) | 105.8 mW, of which macros 71.0 (70 specified) and clock 8.5 | 105.8 mW | sign-off, runs 010 and 011 |
-| clock trees within 30 ps of each other | 5.6 ps apart at SS, 2.0 at FF | the same | `make clock_report`, `make shrink_clock_report`, runs 010 and 011 |
-| clock skew and insertion (SS) | core_clk registers: skew 21.9 ps, mean 297.3 ps; axi_clk: 5.4 ps, 302.9 ps | the same | clock reports, run 010 |
-| slew at most 0.32 ns | worst 0.3188 ns (a scan-enable pin) | the same pin, 0.3188 ns | sign-off, runs 010 and 011 |
-| about 50,000 instances (estimate) | 51,884 synthesized; 70,602 standard cells routed (taps and fill aside) | the same netlist and one buffer; 70,603 routed | sign-off, runs 010 and 011 |
-| outline about 2:1, 42% utilization at freeze | 336.582 x 170.640 um; 42.2% at the floorplan, 44.7% routed | 319.734 x 170.640 um (5.006% narrower); 47.1% | floorplan checks, runs 005 and 009 |
-| outline change: north, south and west pins unchanged, east pins in order and spacing | | 0 differences on 604 pins; 4 east pins moved 16.848 um, same layer, y and 0.768 um spacing; south order unchanged | `frozen` (sign-off) and `make shrink_checks`, run 009 |
-| outline change: netlist equivalent, only the eastern fifth changes | | logic 0 changes; 1 cell moved, 1 buffer added, 9 nets rerouted; 0 instances west of 269.265 um changed | `frozen`, `equiv` and `make shrink_checks`, run 011 |
-| SLVT at most 32% of instances | 0.6% routed | 0.6% | floorplan checks, runs 010 and 011 |
-| 216 cycles per iteration at 64 lanes | 216.0 (pass gap 1.3 cycles) | the same RTL | bench, run 010 |
-| coverage 90% of lines and branches | lines 99.2%, branches 97.1% | the same | sign-off, run 010 |
-| mutants caught (85% all, 70% control) | 30 of 30, 19 of 20 (main bench alone: 96.7%, 90%) | the same | sign-off, runs 006, 010 and 011; further draws in run 012 |
-| scan: 8 chains within 5% | 7 x 2,046 and 2,047 flops, one lockup latch; shift test passes | shift test passes | `make scan_test`, `make shrink_scan_test`, runs 010 and 011 |
-| hand-off views | LEF, Liberty SS/TT/FF within 0.6 ps of the block, SPEF, SDC, pin plan | the same | `make handoff`, run 008 and 010 |
+| core_clk 1.0 GHz at SS, setup | WNS +72.4 ps, TNS 0 | WNS +72.4 ps, TNS 0 | sign-off, run 013 (`runs/013_worst_paths_imm.txt`) |
+| axi_clk 500 MHz at SS, setup | WNS +290.1 ps, TNS 0 | WNS +290.1 ps, TNS 0 | sign-off, run 013 |
+| hold at every corner, functional mode | +23.3 ps at SS, +15.1 at TT, +8.0 at FF | the same | sign-off, run 013 |
+| scan shift at 100 MHz | setup +4.79 ns at SS; hold +23.3 ps at SS, +15.1 at TT, +8.0 at FF | the same | sign-off, run 013 |
+| routing on M2 to M7, clean | 0 router violations | 0 router violations; 7 nets rerouted by the ECO | sign-off, run 013 |
+| DRC and LVS | DRC 0 markers in the judged rules; LVS pass | the same | sign-off, run 013 |
+| static IR drop at most 3% per rail | VDD 2.43%, VSS 2.36% | VDD 2.43%, VSS 2.35% | sign-off, run 013 |
+| power (workload, TT) | 105.8 mW, of which macros 71.0 (70 specified) and clock 8.5 | 105.8 mW | sign-off, run 013 |
+| clock trees within 30 ps of each other | 5.6 ps apart at SS, 2.0 at FF | the same | `make clock_report`, `make shrink_clock_report`, run 013 |
+| clock skew and insertion (SS) | core_clk registers: skew 21.9 ps, mean 297.3 ps; axi_clk: 5.4 ps, 302.9 ps | the same | clock reports, run 013 |
+| slew at most 0.32 ns | worst 0.2335 ns (`hold8068/Y`); scan enable tree 0.213 ns on the flow's extraction (own bar 0.304) | the same | sign-off and `make scan_enable_slew`, run 013 |
+| about 50,000 instances (estimate) | 51,884 synthesized; 70,610 standard cells routed (taps and fill aside) | the same netlist; 70,610 routed | sign-off, run 013 |
+| outline about 2:1, 42% utilization at freeze | 336.582 x 170.640 um; 42.2% at the floorplan, 44.7% routed | 319.734 x 170.640 um (5.006% narrower); 47.1% | floorplan checks, runs 005, 009 and 013 |
+| outline change: north, south and west pins unchanged, east pins in order and spacing | | 0 differences on 604 pins; 4 east pins moved 16.848 um, same layer, y and 0.768 um spacing; south order unchanged | `frozen` (sign-off) and `make shrink_checks`, run 013 |
+| outline change: netlist equivalent, only the eastern fifth changes | | logic 0 changes; 1 cell moved, 0 added, 7 nets rerouted; 0 instances west of 269.265 um changed | `frozen`, `equiv` and `make shrink_checks`, run 013 |
+| SLVT at most 32% of instances | 0.6% routed | 0.6% | floorplan checks, run 013 |
+| 216 cycles per iteration at 64 lanes | 216.0 (pass gap 1.3 cycles) | the same RTL | bench, run 013 |
+| coverage 90% of lines and branches | lines 99.2%, branches 97.1% | the same | sign-off, run 013 |
+| mutants caught (85% all, 70% control) | 30 of 30, 19 of 20 (main bench alone: 96.7%, 90%) | the same | sign-off, runs 006 and 013; further draws in run 012 |
+| scan: 8 chains within 5% | 7 x 2,046 and 2,047 flops, one lockup latch; shift test passes | shift test passes | `make scan_test`, `make shrink_scan_test`, run 013 |
+| hand-off views | LEF, Liberty SS/TT/FF within 0.6 ps of the block, SPEF, SDC, pin plan | the same | `make handoff`, runs 008 and 013 |
 
 ## Building
 
@@ -185,14 +177,15 @@ placed DEF of the base and on the synthesized netlist for `imm_shrink`
 
 rebuilds everything from a clean checkout: the base to GDS, the shrunk
 revision by the ECO (`make shrink shrink_gds`), and the hand-off views of both
-(`make handoff`). It then runs the whole sign-off command on each revision
-and the project's own checks: the scan shift test, the clock report, the
-floorplan check (with the shrunk revision's targets for `imm_shrink`), the
-ECO's rules against the base (`scripts/check_shrink.py`) and the checks on
-broken inputs. `SIGNOFF_FLAGS` passes options such as `--release` to the
+(`make handoff`). It then runs the whole sign-off command on the two revisions
+side by side (`SIGNOFF_JOBS` jobs each) and the project's own checks: the scan
+shift test, the clock report, the scan enable slew check, the floorplan check
+(with the shrunk revision's targets for `imm_shrink`), the ECO's rules against
+the base (`scripts/check_shrink.py`) and the checks on broken inputs. `SIGNOFF_FLAGS` passes options such as `--release` to the
 sign-off runs. Stage targets of the base: `floorplan`, `place`, `cts`, `grt`
-(with the congestion map), `route`, `finish` (with the layout picture), `gds`
-and `timing`; of the ECO: `shrink`, `shrink_gds`, `shrink_timing`,
+(with the congestion map), `route`, `shift` (the scan enable tree's repair in
+shift mode), `finish` (with the layout picture), `gds`, `timing` and
+`scan_enable_slew`; of the ECO: `shrink`, `shrink_gds`, `shrink_timing`,
 `shrink_checks`. Every stage writes under `build/`, saves its database, and is
 redone only when the content of its inputs changes.
 

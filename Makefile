@@ -21,6 +21,7 @@ endif
 include tools/tools.mk
 include flow/flow.mk
 include eco/shrink.mk
+include eco/miscorrection_irq.mk
 include flow/handoff.mk
 
 # The layout rules name the netlist by its full path.

@@ -189,6 +189,12 @@ shift mode), `finish` (with the layout picture), `gds`, `timing` and
 `shrink_checks`. Every stage writes under `build/`, saves its database, and is
 redone only when the content of its inputs changes.
 
+Revision `imm_shrink_eco1` adds the miscorrection interrupt without touching
+`rtl/` or `tb/`, from which the released revisions are rebuilt:
+`make eco1_sources` copies both folders to `build/eco1` and applies the
+patches in `eco/miscorrection_irq` (the bench patch only if it exists), and
+`design_eco1.json` names those copies.
+
 ## Tools
 
 The project needs the installed synthesis, place-and-route, simulation and
@@ -208,7 +214,7 @@ committed picture, and Python 3 with numpy and pytest for the model.
 | `tests/` | model and code tests, unit benches, generated test cases, the four-state reset check |
 | `constraints/` | SDC for the functional and shift modes |
 | `flow/` | floorplan, pins, power grid, scan, clock and routing hooks on the stock flow, and the hand-off views |
-| `eco/` | the outline change, an ECO on the base's routed database |
+| `eco/` | the outline change, an ECO on the base's routed database; the patches of revision `imm_shrink_eco1` (the miscorrection interrupt) on copies of the frozen RTL and bench |
 | `views/` | generated abstracts, timing models and pin plans of both revisions |
 | `scripts/` | the project's own checks and reports (floorplan, outline change, clock, scan shift, broken-input cases, pin plan, path excerpts) |
 | `signoff/` | sign-off configurations of both revisions, the specification's limits and the pending list |

@@ -8,6 +8,13 @@ export OPENROAD_EXE
 
 SYNTH_DIR := build/synth
 EQCHECK_DIR := build/eqcheck
+XCHECK_DIR := build/xcheck
+
+# Revision imm_shrink_eco1: the same steps on the patched copy of the RTL,
+# which the ECO rules make in build/eco1
+ECO1_SYNTH_DIR := build/eco1/synth
+ECO1_EQCHECK_DIR := build/eco1/eqcheck
+ECO1_XCHECK_DIR := build/eco1/xcheck
 
 # RTL in reading order, from design.json once it exists
 ifneq ($(wildcard design.json),)
@@ -15,50 +22,70 @@ SYNTH_RTL := $(shell python3 -c 'import json; print(" ".join(json.load(open("des
 else
 SYNTH_RTL := rtl/imm_code_pkg.sv $(filter-out rtl/imm_code_pkg.sv,$(wildcard rtl/*.sv))
 endif
+ECO1_SYNTH_RTL := $(if $(wildcard design_eco1.json),$(shell python3 -c 'import json; print(" ".join(json.load(open("design_eco1.json"))["files"]))'))
+
+# Each step's inputs by target; private keeps them off the prerequisites
+$(SYNTH_DIR)/imm.v: private NETLIST_RTL = $(SYNTH_RTL)
+$(SYNTH_DIR)/imm.v: $(SYNTH_RTL)
+$(ECO1_SYNTH_DIR)/imm.v: private NETLIST_RTL = $(ECO1_SYNTH_RTL)
+$(ECO1_SYNTH_DIR)/imm.v: $(ECO1_SYNTH_RTL)
+
+$(EQCHECK_DIR)/passed: private NETLIST_DIR = $(SYNTH_DIR)
+$(EQCHECK_DIR)/passed: $(SYNTH_DIR)/imm.v
+$(ECO1_EQCHECK_DIR)/passed: private NETLIST_DIR = $(ECO1_SYNTH_DIR)
+$(ECO1_EQCHECK_DIR)/passed: $(ECO1_SYNTH_DIR)/imm.v
+
+$(XCHECK_DIR)/passed: private XCHECK_RTL = $(SYNTH_RTL)
+$(XCHECK_DIR)/passed: private XCHECK_MODELS = rtl/models
+$(XCHECK_DIR)/passed: $(SYNTH_RTL) $(wildcard rtl/models/*.sv)
+$(ECO1_XCHECK_DIR)/passed: private XCHECK_RTL = $(ECO1_SYNTH_RTL)
+$(ECO1_XCHECK_DIR)/passed: private XCHECK_MODELS = build/eco1/rtl/models
+$(ECO1_XCHECK_DIR)/passed: $(ECO1_SYNTH_RTL)
 
 # Synthesis
 # A failed run leaves no netlist behind, so make never takes it for done.
-.PHONY: synth
+.PHONY: synth synth_eco1
 synth: $(SYNTH_DIR)/imm.v
+synth_eco1: $(ECO1_SYNTH_DIR)/imm.v
 
-$(SYNTH_DIR)/imm.v: tools/synth.tcl tools/cells_by_unit.py constraints/imm_func.sdc $(SYNTH_RTL)
-	mkdir -p $(SYNTH_DIR)
-	$(SYNTH) tools/synth.tcl $(SYNTH_DIR) $(SYNTH_RTL) > $(SYNTH_DIR)/synth.log 2>&1 \
-		|| { rm -f $@; tail -n 20 $(SYNTH_DIR)/synth.log; exit 1; }
-	grep -h "FLOW-040\|PROOF-001" $(SYNTH_DIR)/synth.log
-	python3 tools/cells_by_unit.py $@ > $(SYNTH_DIR)/units.txt \
-		|| { cat $(SYNTH_DIR)/units.txt; rm -f $@; exit 1; }
-	cat $(SYNTH_DIR)/units.txt
+$(SYNTH_DIR)/imm.v $(ECO1_SYNTH_DIR)/imm.v: tools/synth.tcl tools/cells_by_unit.py constraints/imm_func.sdc
+	mkdir -p $(@D)
+	$(SYNTH) tools/synth.tcl $(@D) $(NETLIST_RTL) > $(@D)/synth.log 2>&1 \
+		|| { rm -f $@; tail -n 20 $(@D)/synth.log; exit 1; }
+	grep -h "FLOW-040\|PROOF-001" $(@D)/synth.log
+	python3 tools/cells_by_unit.py $@ > $(@D)/units.txt \
+		|| { cat $(@D)/units.txt; rm -f $@; exit 1; }
+	cat $(@D)/units.txt
 
 # Equivalence of the netlist with the RTL
 # The checker refuses inputs in its working folder and paths through links,
 # so it runs in the real folder with its inputs in in/ below it.
-.PHONY: equiv
+.PHONY: equiv equiv_eco1
 equiv: $(EQCHECK_DIR)/passed
+equiv_eco1: $(ECO1_EQCHECK_DIR)/passed
 
-$(EQCHECK_DIR)/passed: $(SYNTH_DIR)/imm.v tools/eqcheck.yaml
-	rm -rf $(EQCHECK_DIR) && mkdir -p $(EQCHECK_DIR)/in
-	cp $(SYNTH_DIR)/imm.v $(SYNTH_DIR)/reference.v $(SYNTH_DIR)/reference.v.boxes $(EQCHECK_DIR)/in/
-	cp -r $(SYNTH_DIR)/stages $(EQCHECK_DIR)/in/stages
-	sed "s|@LIBS@|$$(sed "s/.*/'&'/" $(SYNTH_DIR)/libs.txt | paste -sd, -)|" \
-		tools/eqcheck.yaml > $(EQCHECK_DIR)/job.yaml
-	cd $$(realpath $(EQCHECK_DIR)) && $(EQCHECK) --config job.yaml > run.log 2>&1 \
+$(EQCHECK_DIR)/passed $(ECO1_EQCHECK_DIR)/passed: tools/eqcheck.yaml
+	rm -rf $(@D) && mkdir -p $(@D)/in
+	cp $(NETLIST_DIR)/imm.v $(NETLIST_DIR)/reference.v $(NETLIST_DIR)/reference.v.boxes $(@D)/in/
+	cp -r $(NETLIST_DIR)/stages $(@D)/in/stages
+	sed "s|@LIBS@|$$(sed "s/.*/'&'/" $(NETLIST_DIR)/libs.txt | paste -sd, -)|" \
+		tools/eqcheck.yaml > $(@D)/job.yaml
+	cd $$(realpath $(@D)) && $(EQCHECK) --config job.yaml > run.log 2>&1 \
 		|| { tail -n 30 run.log; exit 1; }
-	tail -n 3 $(EQCHECK_DIR)/run.log
+	tail -n 3 $(@D)/run.log
 	touch $@
 
 # Four-state reset check
 # The simulator starts every flop and SRAM word unknown, so a control output
 # that is still unknown once the resets have acted shows a missing reset.
-XCHECK_DIR := build/xcheck
-
-.PHONY: xcheck
+.PHONY: xcheck xcheck_eco1
 xcheck: $(XCHECK_DIR)/passed
+xcheck_eco1: $(ECO1_XCHECK_DIR)/passed
 
-$(XCHECK_DIR)/passed: $(SYNTH_RTL) $(wildcard rtl/models/*.sv) tests/xcheck/reset_x_tb.sv
-	mkdir -p $(XCHECK_DIR)
-	printf '%s\n' $(SYNTH_RTL) rtl/models/*.sv tests/xcheck/reset_x_tb.sv > $(XCHECK_DIR)/files.f
-	$(SIMULATOR) sim -f $(XCHECK_DIR)/files.f --top reset_x_tb > $(XCHECK_DIR)/sim.log 2>&1 \
-		|| { tail -n 20 $(XCHECK_DIR)/sim.log; exit 1; }
-	grep -q "XCHECK PASS" $(XCHECK_DIR)/sim.log || { tail -n 20 $(XCHECK_DIR)/sim.log; exit 1; }
+$(XCHECK_DIR)/passed $(ECO1_XCHECK_DIR)/passed: tests/xcheck/reset_x_tb.sv
+	mkdir -p $(@D)
+	printf '%s\n' $(XCHECK_RTL) $(XCHECK_MODELS)/*.sv tests/xcheck/reset_x_tb.sv > $(@D)/files.f
+	$(SIMULATOR) sim -f $(@D)/files.f --top reset_x_tb > $(@D)/sim.log 2>&1 \
+		|| { tail -n 20 $(@D)/sim.log; exit 1; }
+	grep -q "XCHECK PASS" $(@D)/sim.log || { tail -n 20 $(@D)/sim.log; exit 1; }
 	touch $@

@@ -418,6 +418,46 @@ directly over the related-clock paths. The core-side addresses are ``STATUS``,
 
 Unused bits read 0 and ignore writes. Every other address is unmapped.
 
+Revision imm_shrink_eco1
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The map above is that of the released revisions ``imm`` and ``imm_shrink``.
+Revision ``imm_shrink_eco1`` adds a miscorrection interrupt and differs in
+three registers only:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 16 34 34
+
+   * - offset
+     - name
+     - ``imm``, ``imm_shrink``
+     - ``imm_shrink_eco1``
+   * - 0x0000
+     - ``ID``
+     - 0x494D4D01
+     - 0x494D4D02
+   * - 0x001C
+     - ``IRQ_ENABLE``
+     - [2:0] enables of the ``IRQ_STATUS`` bits
+     - [3:0] enables of the ``IRQ_STATUS`` bits, [3] enables MISCORRECTION
+   * - 0x0020
+     - ``IRQ_STATUS``
+     - [0] CLEAR_DONE, [1] SAMPLE_DONE, [2] ERROR
+     - [0] CLEAR_DONE, [1] SAMPLE_DONE, [2] ERROR, [3] MISCORRECTION
+
+MISCORRECTION is set by every miscorrection event, the event that
+``MISCORRECTIONS`` counts (a converged pass whose hard decisions differ from
+the main decoder's), also when that counter has stopped at 0xFFFFFFFF and
+when a preset of ``MISCORRECTIONS`` in the same cycle wins over the increment.
+Like the other bits it is set whatever ``IRQ_ENABLE`` holds, stays set until
+firmware writes 1 to it, and a new event wins over that write in the same
+cycle. ``irq`` is ``|(IRQ_STATUS & IRQ_ENABLE)`` over the four bits, and
+``status_error`` still follows ERROR alone. A core reset alone clears
+``IRQ_STATUS`` bit 3 and an AXI reset alone clears ``IRQ_ENABLE`` bit 3, as
+for the other bits. Ports, clocks, resets and all other registers are as in
+the released revisions.
+
 Control and settings
 ~~~~~~~~~~~~~~~~~~~~
 
@@ -488,6 +528,8 @@ stays set until firmware writes 1 to it.
   with no enabled setting. It is not set for a sample that is dropped or
   emptied on disable.
 * ERROR is set by every increment of ``TAP_ERRORS`` or ``DROPS``.
+* In revision ``imm_shrink_eco1`` only, MISCORRECTION (bit 3) is set by every
+  miscorrection event, as given in Register map, Revision imm_shrink_eco1.
 
 ``irq`` is ``|(IRQ_STATUS & IRQ_ENABLE)``, registered on ``core_clk``.
 ``status_busy`` follows ``STATUS.BUSY``, ``status_capture`` follows
@@ -558,7 +600,13 @@ memory in the same cycle or overlap in time.
      - The preset wins and that increment is lost. Increments in later cycles
        count from the preset value.
    * - ``IRQ_STATUS`` write of 1 and a new event of the same bit in one cycle
-     - The bit stays set, so no event is lost.
+     - The bit stays set, so no event is lost. This holds for every bit,
+       MISCORRECTION (bit 3) of revision ``imm_shrink_eco1`` included.
+   * - ``MISCORRECTIONS`` preset and a miscorrection event in the same core
+       cycle
+     - The preset wins in the counter and the increment is lost, as for any
+       counter. In revision ``imm_shrink_eco1`` ``IRQ_STATUS.MISCORRECTION``
+       is still set.
    * - tap write and decoder read of a capture buffer in one cycle
      - The tap write is done and the read waits. This stalls only pass
        initialization or read-out, never an iteration, and never changes a

@@ -135,7 +135,7 @@
      expect_register("IRQ_STATUS after writing ones", ADDR_IRQ_STATUS, 0);
  
      // Byte strobes
-@@ -2591,6 +2609,432 @@
+@@ -2591,6 +2609,434 @@
      check_histograms("termination", enable_mem[0][7:0] | enable_mem[1][7:0], rows);
    endtask
  
@@ -153,20 +153,22 @@
 +  bit busy_level = 1'b0;
 +
 +  always @(negedge core_clk) begin
-+    if (irq === 1'b1 && !irq_level) begin
-+      irq_rise_edge = int'(core_edge);
-+      irq_rises++;
++    if (outputs_live) begin
++      if (irq === 1'b1 && !irq_level) begin
++        irq_rise_edge = int'(core_edge);
++        irq_rises++;
++      end
++      if (irq !== 1'b1 && irq_level)
++        irq_fall_edge = int'(core_edge);
++      if (irq !== 1'b1)
++        irq_low_cycles++;
++      if (status_error === 1'b1)
++        error_high_cycles++;
++      if (status_busy !== 1'b1 && busy_level)
++        pass_end_edge = int'(core_edge);
++      irq_level = irq === 1'b1;
++      busy_level = status_busy === 1'b1;
 +    end
-+    if (irq !== 1'b1 && irq_level)
-+      irq_fall_edge = int'(core_edge);
-+    if (irq !== 1'b1)
-+      irq_low_cycles++;
-+    if (status_error === 1'b1)
-+      error_high_cycles++;
-+    if (status_busy !== 1'b1 && busy_level)
-+      pass_end_edge = int'(core_edge);
-+    irq_level = irq === 1'b1;
-+    busy_level = status_busy === 1'b1;
 +  end
 +
 +  // AXI edges are the odd core edges
@@ -568,7 +570,7 @@
    // Watchdog limits, about three times the normal run
    function automatic int run_limit_us(input string name);
      case (name)
-@@ -2606,7 +3050,8 @@
+@@ -2606,7 +3052,8 @@
    // Each test runs in its own process, which keeps every compiled routine small
    int test_index = -1;
    bit test_finished = 1'b0;
@@ -578,7 +580,7 @@
  
    initial begin : run_basic
      wait (test_index == 0);
-@@ -2668,6 +3113,18 @@
+@@ -2668,6 +3115,18 @@
      test_finished = 1'b1;
    end
  

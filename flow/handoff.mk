@@ -3,14 +3,14 @@
 # base is the signed-off block, shrink the outline change on it. Each
 # revision's views stand in build/handoff/VARIANT, and those that are
 # committed in views/NAME.
-HANDOFF_VARIANTS ?= base shrink
+HANDOFF_VARIANTS ?= base shrink eco1
 HANDOFF_CORNERS := SS TT FF
 HANDOFF_MODES := func shift
 
 # Largest difference between the model's port slack and the block's, in ps
 HANDOFF_BOUND_PS ?= 5
 
-handoff_name = $(if $(filter base,$(1)),imm,imm_$(1))
+handoff_name = $(if $(filter base,$(1)),imm,$(if $(filter eco1,$(1)),imm_shrink_eco1,imm_$(1)))
 HANDOFF_NAME = $(call handoff_name,$(FLOW_VARIANT))
 HANDOFF_DIR = $(FLOW_ROOT)/build/handoff/$(FLOW_VARIANT)
 HANDOFF_WORK = $(HANDOFF_DIR)/work

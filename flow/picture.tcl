@@ -28,8 +28,41 @@ proc draw_picture {} {
     gui::set_display_controls "Layers/*" visible false
     gui::set_heatmap Routing ShowLegend 1
   }
+  if {$::env(PICTURE_KIND) eq "region"} {
+    region_picture
+    return
+  }
   set height [ord::dbu_to_microns [[[ord::get_db_block] getBBox] getDY]]
   save_image -resolution [expr {$height / 900.0}] $::env(PICTURE_FILE)
+}
+
+# Close-up of the cells whose names match PICTURE_CELLS, which are
+# highlighted, with 8 um around them
+proc region_picture {} {
+  set block [ord::get_db_block]
+  set box ""
+  foreach pattern $::env(PICTURE_CELLS) {
+    foreach inst [$block getInsts] {
+      if {![string match $pattern [$inst getName]]} {
+        continue
+      }
+      set bbox [$inst getBBox]
+      if {$box eq ""} {
+        set box [list [$bbox xMin] [$bbox yMin] [$bbox xMax] [$bbox yMax]]
+      } else {
+        lassign $box x0 y0 x1 y1
+        set box [list [expr {min($x0, [$bbox xMin])}] [expr {min($y0, [$bbox yMin])}] \
+          [expr {max($x1, [$bbox xMax])}] [expr {max($y1, [$bbox yMax])}]]
+      }
+    }
+    select -type Inst -name $pattern -highlight 0
+  }
+  if {$box eq ""} {
+    error "No cell matches $::env(PICTURE_CELLS)."
+  }
+  set area [lmap value $box sign {-1 -1 1 1} { expr {[ord::dbu_to_microns $value] + 8 * $sign} }]
+  gui::set_display_controls "Shape Types/Routing/*" visible true
+  save_image -area $area -resolution [expr {([lindex $area 3] - [lindex $area 1]) / 900.0}] $::env(PICTURE_FILE)
 }
 
 gui::show draw_picture false

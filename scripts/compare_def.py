@@ -37,28 +37,38 @@ def read_def(path):
         pins = " ".join(sorted(re.findall(r"\(\s*(\S+\s+\S+)\s*\)", body if split < 0 else body[:split])))
         routes = " ".join(body[split:].split()) if split >= 0 else ""
         nets[match.group(1)] = (pins, routes)
-    return components, nets
+    pins = {}
+    for entry in section(text, "PINS").split(";"):
+        match = re.search(r"-\s+(\S+)(.*)", entry, re.S)
+        if match:
+            pins[match.group(1)] = " ".join(match.group(2).split())
+    return components, nets, pins
 
 
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--before", required=True)
     parser.add_argument("--after", required=True)
-    parser.add_argument("--cells", required=True,
-                        help="the step's list of added or resized cells and rerouted nets")
+    parser.add_argument("--cells", required=True, nargs="+",
+                        help="the step's lists of added, removed or resized cells and rerouted nets")
+    parser.add_argument("--cells-only", action="store_true",
+                        help="judge cells and pins, and only list the nets that differ")
     args = parser.parse_args()
 
-    before_cells, before_nets = read_def(args.before)
-    after_cells, after_nets = read_def(args.after)
+    before_cells, before_nets, before_pins = read_def(args.before)
+    after_cells, after_nets, after_pins = read_def(args.after)
 
     expected_cells = set()
     expected_nets = set()
-    for line in Path(args.cells).read_text().splitlines():
-        words = line.split()
-        if words and words[0] == "net":
-            expected_nets.add(words[1])
-        elif words:
-            expected_cells.add(words[0])
+    for path in args.cells:
+        for line in Path(path).read_text().splitlines():
+            words = line.split()
+            if words and words[0] == "net":
+                expected_nets.add(words[1])
+            elif words and words[0] in ("added", "removed"):
+                expected_cells.add(words[1])
+            elif words:
+                expected_cells.add(words[0])
 
     # Cells
     added = sorted(set(after_cells) - set(before_cells))
@@ -97,9 +107,14 @@ def main():
     for name in logic(added) + logic(changed) + logic(removed):
         if name not in expected_cells:
             faults.append(f"cell {name} differs but is not the step's")
-    for name in sorted(set(new_nets + lost_nets + reconnected + rerouted)):
-        if name not in expected_nets:
-            faults.append(f"net {name} differs but is not the step's")
+    if not args.cells_only:
+        for name in sorted(set(new_nets + lost_nets + reconnected + rerouted)):
+            if name not in expected_nets:
+                faults.append(f"net {name} differs but is not the step's")
+    for name in sorted(set(before_pins) | set(after_pins)):
+        if before_pins.get(name) != after_pins.get(name):
+            faults.append(f"pin {name} differs")
+    print(f"pins: {len(after_pins)}, {sum(before_pins.get(n) != after_pins.get(n) for n in set(before_pins) | set(after_pins))} differ")
     for fault in faults:
         print(f"MISS: {fault}")
     if faults:

@@ -20,6 +20,10 @@ fails on everything is caught too.
              the eastern fifth moved by a site, a clock buffer resized, a macro
              moved past the base's macro line, and the rows run out to the
              base's core edge
+  eco        compare_def.py and check_floorplan.py on a functional ECO's
+             final DEF against its start: two east pins swapped, a start cell
+             moved by a site, a clock buffer resized, and a macro moved past
+             the macro line
 """
 
 import argparse
@@ -265,15 +269,42 @@ def shrink_cases(args, work):
         expect(name, code, text, False, pattern)
 
 
+# Functional ECO
+
+def eco_cases(args, work):
+    checker = [sys.executable, str(ROOT / "scripts" / "compare_def.py"), "--before", args.base_def,
+               "--cells", *args.change_lists, "--cells-only"]
+    code, text = run(checker + ["--after", args.placed_def], work / "eco_good.log")
+    expect("eco", code, text, True, "")
+    floorplan = [sys.executable, str(ROOT / "scripts" / "check_floorplan.py"), "--config", args.config,
+                 *args.floorplan_args.split()]
+    code, text = run(floorplan + ["--def", args.placed_def], work / "eco_floorplan_good.log")
+    expect("eco/floorplan", code, text, True, "")
+    layout = Path(args.placed_def).read_text()
+    cases = [
+        ("eco/east-pin-order", checker, swap_east_pins, r"pin \S+ differs"),
+        ("eco/start-cell-moved", checker, move_west_cell, r"cell \S+ differs but is not the step's"),
+        ("eco/clock-buffer-resized", checker, resize_clock_buffer, r"cell \S+ differs but is not the step's"),
+        ("eco/macro-past-line", floorplan, move_macro_past_line, r"east keep-out"),
+    ]
+    for name, command, breaker, pattern in cases:
+        broken = work / (name.split("/")[1] + ".def")
+        broken.write_text(breaker(layout))
+        option = "--after" if command is checker else "--def"
+        code, text = run(command + [option, str(broken)], work / (broken.stem + ".log"))
+        expect(name, code, text, False, pattern)
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__, formatter_class=argparse.RawDescriptionHelpFormatter)
-    parser.add_argument("case", choices=["floorplan", "clock", "scan_enable_slew", "scan", "shrink"])
+    parser.add_argument("case", choices=["floorplan", "clock", "scan_enable_slew", "scan", "shrink", "eco"])
     parser.add_argument("--work", required=True)
     parser.add_argument("--placed-def")
     parser.add_argument("--floorplan-def")
     parser.add_argument("--config")
     parser.add_argument("--base-def", help="final DEF of the base (shrink)")
-    parser.add_argument("--floorplan-args", default="", help="floorplan check options of the revision (shrink)")
+    parser.add_argument("--floorplan-args", default="", help="floorplan check options of the revision (shrink, eco)")
+    parser.add_argument("--change-lists", nargs="*", default=[], help="the ECO's lists of changed cells (eco)")
     parser.add_argument("--results", help="flow results folder (clock)")
     parser.add_argument("--flow-make", help="command that runs a script in the stock flow (clock, scan_enable_slew)")
     parser.add_argument("--netlist")
@@ -285,7 +316,7 @@ def main():
     work = Path(args.work)
     work.mkdir(parents=True, exist_ok=True)
     {"floorplan": floorplan_cases, "clock": clock_cases, "scan_enable_slew": scan_enable_slew_cases,
-     "scan": scan_cases, "shrink": shrink_cases}[args.case](args, work)
+     "scan": scan_cases, "shrink": shrink_cases, "eco": eco_cases}[args.case](args, work)
     print(f"FAULT CHECK PASS: {args.case}")
 
 

@@ -1,5 +1,13 @@
 # Uraninite-IMM, flat block: sign-off configuration of the base revision
 include = ["signoff/imm.limits.toml", "signoff/imm_common.toml"]
+design = "design.json"
+
+# the main bench again, with chip-enable checks bound into the capture
+# buffers and histogram macros, which the main bench may not reach
+[[extra_bench]]
+top = "imm_tb"
+files = ["tb/imm_tb_macro_checks.sv", "tb/imm_tb.sv"]
+plusargs = ["+test=clear", "+test=core_reset"]
 
 [files]
 synth = "build/synth/imm.v"

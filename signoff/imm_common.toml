@@ -1,5 +1,4 @@
-# Uraninite-IMM: sign-off settings shared by both revisions
-design = "design.json"
+# Uraninite-IMM: sign-off settings shared by every revision
 
 # core_clk and axi_clk come from one source at 2:1, timed together
 related_clocks = [["core_clk", "axi_clk"]]
@@ -72,13 +71,6 @@ scheme = "synchroniser"
 from = ["core_rst_n", "axi_rst_n"]
 modes = ["func", "shift"]
 reason = "each reset pin enters a two-stage synchronizer on its own clock"
-
-# the main bench again, with chip-enable checks bound into the capture
-# buffers and histogram macros, which the main bench may not reach
-[[extra_bench]]
-top = "imm_tb"
-files = ["tb/imm_tb_macro_checks.sv", "tb/imm_tb.sv"]
-plusargs = ["+test=clear", "+test=core_reset"]
 
 [power]
 workload = "test=workload"

@@ -59,18 +59,19 @@ early: views $(FLOW_RESULTS)/3_place.def
 # and the hand-off views of both written, since the sign-off holds the
 # committed views to them. Each level is signed off with its own checks,
 # and any failure fails the target. The levels run side by side with
-# SIGNOFF_JOBS jobs each, which two whole runs fit into 48 GB with.
-SIGNOFF_JOBS ?= 6
+# SIGNOFF_JOBS jobs each, so that three whole runs fit into 48 GB.
+SIGNOFF_JOBS ?= 4
 
 signoff: views gds
 	status=0; \
 	$(MAKE) --no-print-directory shrink shrink_gds || status=1; \
+	$(MAKE) --no-print-directory eco1_sources synth_eco1 eco1 eco1_gds || status=1; \
 	$(MAKE) --no-print-directory handoff || status=1; \
-	$(MAKE) --no-print-directory -k -j2 signoff_base signoff_shrink || status=1; \
+	$(MAKE) --no-print-directory -k -j3 signoff_base signoff_shrink signoff_eco1 || status=1; \
 	exit $$status
 
 # Continuous integration
-ci: code-check test xcheck bench synth equiv place check_floorplan early
+ci: code-check test xcheck bench synth equiv place check_floorplan early bench_eco1 early_eco1
 
 clean:
 	rm -rf build/*

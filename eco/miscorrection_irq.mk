@@ -74,7 +74,7 @@ ECO1_MAKE = $(MAKE) -j1 --no-print-directory -f $(FLOW_HOME)/Makefile \
   ECO1_PATCH=$(ECO1_RESULTS)/8_0_patch.txt \
   ECO1_SHIFT_SDC=$(ECO1_SHIFT_SDC)
 
-.PHONY: eco1 eco1_gds
+.PHONY: eco1 eco1_gds eco1_picture
 
 eco1: $(ECO1_RESULTS)/6_final.def $(ECO1_REPORTS)/final.png
 
@@ -122,6 +122,15 @@ $(ECO1_RESULTS)/6_final.v: $(ECO1_RESULTS)/6_final.def ;
 
 $(ECO1_RESULTS)/6_final.gds: $(ECO1_RESULTS)/6_final.def
 	$(ECO1_MAKE) do-gds
+
+# Close-up of the change: its cells highlighted, with 8 um around them
+eco1_picture: $(ECO1_REPORTS)/change.png
+
+$(ECO1_REPORTS)/change.png: $(ECO1_RESULTS)/6_final.def $(FLOW_DIR)/picture.tcl
+	QT_QPA_PLATFORM=offscreen $(ECO1_MAKE) run OPENROAD_EXE=$(PICTURE_EXE) \
+	  RUN_SCRIPT=$(FLOW_DIR)/picture.tcl PICTURE_DEF=$< PICTURE_KIND=region \
+	  PICTURE_CELLS='eco1_* hold1931[1-5] u_regs.irq_status*3* u_regs.irq_enable*3*' \
+	  PICTURE_FILE=$@ RUN_LOG_NAME_STEM=8_change_picture
 
 $(ECO1_REPORTS)/final.png: $(ECO1_RESULTS)/6_final.def $(FLOW_DIR)/picture.tcl
 	QT_QPA_PLATFORM=offscreen $(ECO1_MAKE) run OPENROAD_EXE=$(PICTURE_EXE) \

@@ -71,7 +71,9 @@ foreach pin [get_fanin -to [all_outputs] -startpoints_only -flat] {
   }
 }
 
-set report [open $::env(REPORTS_DIR)/clock_report.txt w]
+# A stage other than the final one, such as a broken copy, reports apart
+set report_name [expr {$stage eq "6_final" ? "clock_report.txt" : "clock_report_$stage.txt"}]
+set report [open $::env(REPORTS_DIR)/$report_name w]
 proc say {line} {
   puts $line
   puts $::report $line

@@ -8,12 +8,14 @@ Findings R1 to R14 came from that review. A second
 reading of the corrected plan, again on paper, found cases S1 to S5. The plan
 for the outline change and the hand-off was reviewed the same way. Four of its
 cases held (T1, T3, T4 and T5) and are listed, and case T2 did not hold. The
-plan's late changes after release 1.1 were reviewed the same way, and cases
-U1 to U3 concern the base's shift-mode repair. The
+plan's late changes after release 1.1 were reviewed the same way: cases U1 to
+U3 concern the base's shift-mode repair, and U4 and U5 the revision
+imm_shrink_eco1. The
 fixes of R and S are in the design plan and the interface specification. Those
 of T are in the plan's section Shrunk revision, the integration notes, the
-constraints and the floorplan check, and those of U in the plan's section
-Scan enable in shift mode. Later changes to the architecture get the
+constraints and the floorplan check, and those of U in the plan's sections
+Scan enable in shift mode and Revision imm_shrink_eco1 and in the interface
+specification. Later changes to the architecture get the
 same review.
 
 Runs named ``test=...`` are testbench runs. The others are runs of the flow.
@@ -271,3 +273,29 @@ Runs named ``test=...`` are testbench runs. The others are runs of the flow.
        DEF and its functional figures are recorded before and after.
      - DEF comparison (9 cells and 11 nets, all the step's own) and the
        before-and-after table, run 013
+   * - U4
+     - Stitching each new flop into the chain nearest to it would change two
+       chains. Every scan flop gives QN, so a chain of odd length inverts.
+       Chain 7 holds 2,047 flops and the others 2,046. The AXI flop behind
+       chain 7's lockup latch would make it even, and the core flop, near the
+       middle of the die, would make a middle chain odd, so a chain list
+       copied from the start would fail the shift test by two flops.
+     - medium
+     - Both new flops go into chain 7, the core flop into its core_clk
+       section and the AXI flop behind the lockup latch, so chain 7 grows to
+       2,049 and still inverts and the other chains are untouched. The chain
+       list is written by tracing the chains in the ECO database.
+     - ``make eco1_scan_test`` through every chain of the ECO netlist, and
+       the stage's check of each chain's length against its inversions,
+       run 014
+   * - U5
+     - A ``MISCORRECTIONS`` preset in the same cycle as a miscorrection
+       defined the new bit two ways. In the counter the preset wins and the
+       increment is lost, so a bit set "by the event that adds 1" and one set
+       "by every miscorrection" differ in that case.
+     - low
+     - Bit 3 is set by every miscorrection event pulse, also when a
+       same-cycle preset wins, and the case joins the interface
+       specification's table of requests that meet.
+     - ``test=miscorrection_irq`` (same-cycle preset, counter at the preset
+       and bit 3 set) in the revision's bench, run 014

@@ -107,6 +107,25 @@ runs of run 013 on layouts rebuilt from a clean checkout of release 1.2.
      - \-
      - none (604 pins)
 
+Revision imm_shrink_eco1
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+A third revision, ``imm_shrink_eco1``, adds the miscorrection interrupt that
+firmware asked for: ``IRQ_STATUS`` bit 3 MISCORRECTION, ``IRQ_ENABLE`` bits
+[3:0], and ``ID`` reading 0x494D4D02 (interface specification, section
+Register map, Revision imm_shrink_eco1). It is an ECO on the routed
+``imm_shrink``, so its outline, pins, macros, supply pins and clock trees are
+those of ``imm_shrink``, and its pin plan is the same file but for its title.
+Its scan chain 7 holds 2,049 flops instead of 2,047, so a shift test of that
+revision needs two more shift cycles on chain 7, and the chain still
+inverts. Its figures differ from ``imm_shrink``'s mainly in setup at SS on
+``core_clk``, +54.5 ps instead of +72.4 ps (run 014).
+
+The revision passed a whole sign-off run (run 014) but has no release yet.
+The chip uses ``imm_shrink`` until release 2.0 names ``imm_shrink_eco1``, whose
+views in ``views/imm_shrink_eco1/`` will then replace those of
+``imm_shrink``.
+
 Pins
 ----
 

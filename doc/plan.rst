@@ -1007,4 +1007,77 @@ database and uses the shrunk revision's utilization target. A pin comparison
 with the base must show no difference on the north, south and west edges,
 supply pins included, and the east pins in the same order, layer and spacing.
 The shrunk database then signs off to the same limits as the base, with the
-south-edge pin order unchanged. Runs 009 and 011 are the records.
+south-edge pin order unchanged. Runs 009, 011 and 013 are the records.
+
+Revision imm_shrink_eco1
+------------------------
+
+Firmware needs an interrupt for a miscorrection, so that it need not poll
+``MISCORRECTIONS``. The revision ``imm_shrink_eco1`` adds bit 3 MISCORRECTION
+to ``IRQ_STATUS``, bit 3 to ``IRQ_ENABLE`` and reads ``ID`` as 0x494D4D02 (the
+interface specification, section Register map, gives the differences). The
+event is the one-cycle pulse from the histogram unit's ``miscorrection_event``
+flop, the same pulse that ``MISCORRECTIONS`` counts, which now also goes to
+the register unit. Ports, memories, clocks, resets and modes are unchanged.
+
+The block has no spare cells, so the change is an all-layer ECO on the routed
+``imm_shrink`` database. ``rtl/`` and ``tb/`` stay as released, so that ``imm``
+and ``imm_shrink`` rebuild as they are. The change is a pair of patches in
+``eco/miscorrection_irq`` that ``make eco1_sources`` applies to copies under
+``build/eco1``, and ``design_eco1.json`` names those copies. The patched copy,
+synthesized with the same script, is the reference netlist of the revision.
+
+Logic
+~~~~~
+
+Six registers change their function: the two new flops (``IRQ_STATUS[3]`` on
+``core_clk``, ``IRQ_ENABLE[3]`` on ``axi_clk``), ``irq``, and bits 0, 1 and 3
+of ``s_axi_rdata``, which carry the new ID bits and the new register bits.
+``scripts/eco_cones.py`` traces each one's data input back through the
+reference netlist to register, memory and port pins, whose names both netlists
+share. It stops early at a reference net that the routed netlist already has.
+Candidate nets are found by simulating both netlists on the same random
+values, and each candidate is proven equal by an SMT solver before it is used.
+Simulation alone is not enough here: the write enable of ``IRQ_ENABLE`` and
+the reset term differ only when a rare address decode is true, and two such
+candidates failed the proof. What is left is 48 cells, mostly the read
+multiplexer of the three data bits, which synthesis grouped differently from
+the released netlist.
+
+The ECO stage (``make eco1``) then works on the routed database in steps,
+each saving a database:
+
+* ``8_1_logic`` adds the two flops as SDFHx1 on the clock nets of the
+  registers of the next lower bit, and the 48 cells, reconnects the six D
+  pins and removes the 49 cells that nothing reads any more (the old read
+  multiplexer cells of those bits, the old ``irq`` gate, and their buffers).
+  Each new cell goes to the mean place of the cells it connects to, and the
+  new cells are legalized with every start cell locked, so no start cell
+  moves. The nets whose pins changed lose their wires.
+* ``8_2_scan`` puts both flops into chain 7, the one chain that holds both
+  clocks: the core flop ahead of the nearest core flop of the chain, the AXI
+  flop ahead of the nearest AXI flop, behind the lockup latch. Chain 7 grows
+  from 2,047 to 2,049 flops and still inverts, the other seven chains keep
+  2,046, and the chain list is written by tracing the chains in the database.
+* ``8_3_route`` routes the nets without wires and keeps every other wire.
+* ``8_4`` and ``8_5`` repair setup, hold, slew and capacitance in functional
+  and then in shift mode, each in a session of its own, with every cell
+  outside the change held. The functional session adds the hold buffers that
+  the removed cells had carried on the new data paths.
+* The last step puts the fill back, and the stock final report and GDS merge
+  follow.
+
+Checks
+~~~~~~
+
+The revision signs off against its own configuration,
+``signoff/imm_shrink_eco1.toml``, with the same limits. Its ``frozen`` table
+starts from ``imm_shrink``'s final database and keeps pins, pin order,
+outline, placement and clock tree, with the two new clock sinks and the
+removed cells excepted. Its goals bound the die area and the change's size.
+Equivalence proves the ECO netlist equal to the patched copy's synthesis, and
+the RTL check holds it to the patched RTL. The own checks compare the layout
+with ``imm_shrink`` (pins on all four edges, and every start cell outside the
+change's lists in its master and place), run the floorplan check with the
+shrunk revision's targets, the scan shift test, the clock report and the scan
+enable slew check.

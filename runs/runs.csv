@@ -12,3 +12,4 @@ run,date,commit,stage reached,setup WNS core_clk ps,setup WNS axi_clk ps,setup T
 011,2026-12-21,6cdaf7a / 27b4682 (ECO shift-hold stage; whole and release runs),"shift-mode hold stage in the ECO, whole and --release sign-off of imm_shrink (SIGNOFF PASS)",+72.4 (func SS),+290.1 (func SS),0,+23.3 (shift SS) / +8.0 (FF),"none (incremental route of the split net and the new one)",0 (router); DRC 0 judged markers,52460,47.1 (routed),70603 routed standard cells (1 added; 1 moved),runs/011_shift_hold_eco.rst
 012,2026-12-21,92b41c8,"bench, coverage and mutants with seeds 2 and 3 and the default draw (4 of 10 further survivors caught)",n/a,n/a,n/a,n/a,n/a,n/a,n/a,n/a,n/a,runs/012_mutant_draw_tests.rst
 013,2026-12-22,"0f2da5f / eaf0f5f (clean make signoff, --record) / a2dcc5d (release runs)","shift-mode repair of the base's scan enable tree, shrunk revision rebuilt without the detour, clean make signoff of both revisions (SIGNOFF PASS on both) and --release runs",+72.4 (func SS; both),+290.1 (func SS; both),0,+23.3 (shift SS) / +8.0 (FF; both),"none (incremental route of the step's 11 nets; ECO 7 nets)",0 (router); DRC 0 judged markers (both),55262 / 52460,44.7 / 47.1 (routed),70610 routed standard cells (both),runs/013_base_shift_repair.rst
+014,2026-12-22,"4c9f391 to e01d99e (sources of 234f562; layout built in a working tree)","miscorrection-interrupt ECO on the routed imm_shrink (revision imm_shrink_eco1), own checks, views and a whole sign-off run with --record (SIGNOFF PASS); not a release",+54.5 (func SS),+290.7 (func SS),0,+23.3 (shift SS) / +8.1 (FF),"none (incremental route of new and touched nets)",0 (router); DRC 0 judged markers,52460,47.1 (routed),"70616 routed standard cells (55 added, 49 removed)",runs/014_interrupt_eco.rst

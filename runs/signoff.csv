@@ -33,3 +33,20 @@ imm_shrink,setup_slack_ns,0.07239
 imm_shrink,synth_cells,51884
 imm_shrink,timed_endpoints,87410
 imm_shrink,wire_length_um,735896
+imm_shrink_eco1,bench_cycles_per_iteration,216
+imm_shrink_eco1,bench_lanes,64
+imm_shrink_eco1,bench_pass_gap_cycles,1.3
+imm_shrink_eco1,cell_area_um2,11084.1
+imm_shrink_eco1,core_area_um2,52459.7
+imm_shrink_eco1,cycles_per_iteration_at_64_lanes,216
+imm_shrink_eco1,die_area_um2,54559.4
+imm_shrink_eco1,excepted_endpoints,8
+imm_shrink_eco1,exceptions,11
+imm_shrink_eco1,hold_slack_ns,0.008054
+imm_shrink_eco1,max_delays_ns,1
+imm_shrink_eco1,period_ns,1
+imm_shrink_eco1,power_mw,105.768
+imm_shrink_eco1,setup_slack_ns,0.054515
+imm_shrink_eco1,synth_cells,51923
+imm_shrink_eco1,timed_endpoints,87420
+imm_shrink_eco1,wire_length_um,736775

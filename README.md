@@ -78,8 +78,18 @@ Open:
   draws (seeds 2 and 3) found no marker on either revision's layout of
   release 1.1 (runs 010 and 011); they were not repeated on release 1.2.
 
+Revision `imm_shrink_eco1` (the miscorrection interrupt, as an ECO on the
+routed `imm_shrink`; run 014) is built by `make eco1` and passed a whole
+sign-off run (SIGNOFF PASS imm_shrink_eco1: 30 passed) and its own checks. It
+is not released: its `--release` run and a clean-checkout `make signoff` of
+all three levels are still to be run, and release 2.0 is not named. Until
+then the chip uses `imm_shrink`.
+
 Known weaknesses, listed with their runs:
 
+- In `imm_shrink_eco1`, the worst setup path at SS starts at the histogram's
+  `miscorrection_event` flop, which now also drives the interrupt logic, and
+  keeps +54.5 ps against +72.4 ps in `imm_shrink` (run 014).
 - Functional hold at FF is +8.0 ps, 3 ps over the flow's 5 ps repair margin,
   and a block timed flat in its top loses a few picoseconds of hold (runs 005
   and 013).
@@ -128,34 +138,36 @@ utilization and is now a locked goal (die area at most 57,435 um2).
 
 ## Targets and measured figures
 
-Every figure comes from run 013: the whole sign-off runs of both revisions
-in the clean-checkout `make signoff` of eaf0f5f (the layouts of release 1.2,
-a2dcc5d), with sign-off command 1.6d, and that build's own checks, unless the
-row names another run. All runs are in `runs/runs.csv`.
+Figures of the base and `imm_shrink` come from run 013: the whole sign-off
+runs of both in the clean-checkout `make signoff` of eaf0f5f (the layouts of
+release 1.2, a2dcc5d), with sign-off command 1.6d, and that build's own
+checks, unless the row names another run. Those of `imm_shrink_eco1` come
+from its whole sign-off run and own checks in run 014, which is not a
+release. All runs are in `runs/runs.csv`.
 
-| target (specification) | base (`imm`) | `imm_shrink` | source |
-|---|---|---|---|
-| core_clk 1.0 GHz at SS, setup | WNS +72.4 ps, TNS 0 | WNS +72.4 ps, TNS 0 | sign-off, run 013 (`runs/013_worst_paths_imm.txt`) |
-| axi_clk 500 MHz at SS, setup | WNS +290.1 ps, TNS 0 | WNS +290.1 ps, TNS 0 | sign-off, run 013 |
-| hold at every corner, functional mode | +23.3 ps at SS, +15.1 at TT, +8.0 at FF | the same | sign-off, run 013 |
-| scan shift at 100 MHz | setup +4.79 ns at SS; hold +23.3 ps at SS, +15.1 at TT, +8.0 at FF | the same | sign-off, run 013 |
-| routing on M2 to M7, clean | 0 router violations | 0 router violations; 7 nets rerouted by the ECO | sign-off, run 013 |
-| DRC and LVS | DRC 0 markers in the judged rules; LVS pass | the same | sign-off, run 013 |
-| static IR drop at most 3% per rail | VDD 2.43%, VSS 2.36% | VDD 2.43%, VSS 2.35% | sign-off, run 013 |
-| power (workload, TT) | 105.8 mW, of which macros 71.0 (70 specified) and clock 8.5 | 105.8 mW | sign-off, run 013 |
-| clock trees within 30 ps of each other | 5.6 ps apart at SS, 2.0 at FF | the same | `make clock_report`, `make shrink_clock_report`, run 013 |
-| clock skew and insertion (SS) | core_clk registers: skew 21.9 ps, mean 297.3 ps; axi_clk: 5.4 ps, 302.9 ps | the same | clock reports, run 013 |
-| slew at most 0.32 ns | worst 0.2335 ns (`hold8068/Y`); scan enable tree 0.213 ns on the flow's extraction (own bar 0.304) | the same | sign-off and `make scan_enable_slew`, run 013 |
-| about 50,000 instances (estimate) | 51,884 synthesized; 70,610 standard cells routed (taps and fill aside) | the same netlist; 70,610 routed | sign-off, run 013 |
-| outline about 2:1, 42% utilization at freeze | 336.582 x 170.640 um; 42.2% at the floorplan, 44.7% routed | 319.734 x 170.640 um (5.006% narrower); 47.1% | floorplan checks, runs 005, 009 and 013 |
-| outline change: north, south and west pins unchanged, east pins in order and spacing | | 0 differences on 604 pins; 4 east pins moved 16.848 um, same layer, y and 0.768 um spacing; south order unchanged | `frozen` (sign-off) and `make shrink_checks`, run 013 |
-| outline change: netlist equivalent, only the eastern fifth changes | | logic 0 changes; 1 cell moved, 0 added, 7 nets rerouted; 0 instances west of 269.265 um changed | `frozen`, `equiv` and `make shrink_checks`, run 013 |
-| SLVT at most 32% of instances | 0.6% routed | 0.6% | floorplan checks, run 013 |
-| 216 cycles per iteration at 64 lanes | 216.0 (pass gap 1.3 cycles) | the same RTL | bench, run 013 |
-| coverage 90% of lines and branches | lines 99.2%, branches 97.1% | the same | sign-off, run 013 |
-| mutants caught (85% all, 70% control) | 30 of 30, 19 of 20 (main bench alone: 96.7%, 90%) | the same | sign-off, runs 006 and 013; further draws in run 012 |
-| scan: 8 chains within 5% | 7 x 2,046 and 2,047 flops, one lockup latch; shift test passes | shift test passes | `make scan_test`, `make shrink_scan_test`, run 013 |
-| hand-off views | LEF, Liberty SS/TT/FF within 0.6 ps of the block, SPEF, SDC, pin plan | the same | `make handoff`, runs 008 and 013 |
+| target (specification) | base (`imm`) | `imm_shrink` | `imm_shrink_eco1` | source |
+|---|---|---|---|---|
+| core_clk 1.0 GHz at SS, setup | WNS +72.4 ps, TNS 0 | WNS +72.4 ps, TNS 0 | WNS +54.5 ps, TNS 0 (run 014) | sign-off, run 013 (`runs/013_worst_paths_imm.txt`) |
+| axi_clk 500 MHz at SS, setup | WNS +290.1 ps, TNS 0 | WNS +290.1 ps, TNS 0 | WNS +290.7 ps, TNS 0 (run 014) | sign-off, run 013 |
+| hold at every corner, functional mode | +23.3 ps at SS, +15.1 at TT, +8.0 at FF | the same | +23.3 ps at SS, +15.1 at TT, +8.1 at FF (run 014) | sign-off, run 013 |
+| scan shift at 100 MHz | setup +4.79 ns at SS; hold +23.3 ps at SS, +15.1 at TT, +8.0 at FF | the same | the same as functional hold; setup +4.79 ns (run 014) | sign-off, run 013 |
+| routing on M2 to M7, clean | 0 router violations | 0 router violations; 7 nets rerouted by the ECO | 0 router violations; 256 nets rerouted by the ECO (run 014) | sign-off, run 013 |
+| DRC and LVS | DRC 0 markers in the judged rules; LVS pass | the same | the same (run 014) | sign-off, run 013 |
+| static IR drop at most 3% per rail | VDD 2.43%, VSS 2.36% | VDD 2.43%, VSS 2.35% | VDD 2.43%, VSS 2.35% (run 014) | sign-off, run 013 |
+| power (workload, TT) | 105.8 mW, of which macros 71.0 (70 specified) and clock 8.5 | 105.8 mW | 105.8 mW (run 014) | sign-off, run 013 |
+| clock trees within 30 ps of each other | 5.6 ps apart at SS, 2.0 at FF | the same | 6.3 ps apart at SS, 2.4 at FF (run 014) | `make clock_report`, `make shrink_clock_report`, run 013 |
+| clock skew and insertion (SS) | core_clk registers: skew 21.9 ps, mean 297.3 ps; axi_clk: 5.4 ps, 302.9 ps | the same | core_clk registers: skew 26.2 ps, mean 297.3 ps; axi_clk: 5.9 ps, 303.5 ps (run 014) | clock reports, run 013 |
+| slew at most 0.32 ns | worst 0.2335 ns (`hold8068/Y`); scan enable tree 0.213 ns on the flow's extraction (own bar 0.304) | the same | worst 0.267 ns (`eco1_cell058648/A1`); scan enable tree 0.213 ns (run 014) | sign-off and `make scan_enable_slew`, run 013 |
+| about 50,000 instances (estimate) | 51,884 synthesized; 70,610 standard cells routed (taps and fill aside) | the same netlist; 70,610 routed | 51,947 synthesized from the patched RTL; 70,616 routed (run 014) | sign-off, run 013 |
+| outline about 2:1, 42% utilization at freeze | 336.582 x 170.640 um; 42.2% at the floorplan, 44.7% routed | 319.734 x 170.640 um (5.006% narrower); 47.1% | as `imm_shrink`; 47.1% (run 014) | floorplan checks, runs 005, 009 and 013 |
+| outline change: north, south and west pins unchanged, east pins in order and spacing | | 0 differences on 604 pins; 4 east pins moved 16.848 um, same layer, y and 0.768 um spacing; south order unchanged | `frozen` (sign-off) and `make shrink_checks`, run 013 | | all 610 pins as in `imm_shrink` (run 014)
+| outline change: netlist equivalent, only the eastern fifth changes | | logic 0 changes; 1 cell moved, 0 added, 7 nets rerouted; 0 instances west of 269.265 um changed | `frozen`, `equiv` and `make shrink_checks`, run 013 | | ECO: 55 cells added, 49 removed, 0 start cells moved; equivalent to the patched RTL's synthesis (run 014)
+| SLVT at most 32% of instances | 0.6% routed | 0.6% | 0.6% (run 014) | floorplan checks, run 013 |
+| 216 cycles per iteration at 64 lanes | 216.0 (pass gap 1.3 cycles) | the same RTL | 216.0 (run 014) | bench, run 013 |
+| coverage 90% of lines and branches | lines 99.2%, branches 97.1% | the same | lines 99.2%, branches 97.3% (run 014) | sign-off, run 013 |
+| mutants caught (85% all, 70% control) | 30 of 30, 19 of 20 (main bench alone: 96.7%, 90%) | the same | 30 of 30, 19 of 20 on the patched RTL (run 014) | sign-off, runs 006 and 013; further draws in run 012 |
+| scan: 8 chains within 5% | 7 x 2,046 and 2,047 flops, one lockup latch; shift test passes | shift test passes | 7 x 2,046 and 2,049 flops; shift test passes (run 014) | `make scan_test`, `make shrink_scan_test`, run 013 |
+| hand-off views | LEF, Liberty SS/TT/FF within 0.6 ps of the block, SPEF, SDC, pin plan | the same | the same, within 0.5 ps (run 014) | `make handoff`, runs 008 and 013 |
 
 ## Building
 
@@ -193,7 +205,15 @@ Revision `imm_shrink_eco1` adds the miscorrection interrupt without touching
 `rtl/` or `tb/`, from which the released revisions are rebuilt:
 `make eco1_sources` copies both folders to `build/eco1` and applies the
 patches in `eco/miscorrection_irq` (the bench patch only if it exists), and
-`design_eco1.json` names those copies.
+`design_eco1.json` names those copies. `make synth_eco1` and `make equiv_eco1`
+synthesize the copy and prove it equal to the patched RTL, `make eco1
+eco1_gds` runs the ECO on the shrunk revision's database, and `eco1_checks`,
+`eco1_scan_test`, `eco1_clock_report`, `eco1_scan_enable_slew`,
+`eco1_own_check_faults` and `eco1_picture` are its own checks and its
+close-up. CI also runs the revision's lock, design and bench checks and its
+early check on its synthesized netlist (`make bench_eco1 early_eco1`), and
+`make signoff` builds and signs off all three levels side by side, four jobs
+each.
 
 ## Tools
 
@@ -202,7 +222,8 @@ equivalence tools, listed with their versions and the steps they run in
 `tools/README.rst`, the sign-off command `signoff`, which judges the design
 (only its SIGNOFF PASS is a sign-off), OpenROAD-flow-scripts with the ASAP7
 platform, Verilator, OpenROAD for pictures, KLayout, ImageMagick for the
-committed picture, and Python 3 with numpy and pytest for the model.
+committed picture, Python 3 with numpy and pytest for the model, and the
+SMT solver Z3, which proves the ECO's reused nets (`scripts/eco_cones.py`).
 
 ## Layout of the repository
 

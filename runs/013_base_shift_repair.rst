@@ -32,8 +32,10 @@ New and resized cells are legalized with every other cell locked, only their
 nets lose their wires and are routed again, and the fill goes back. The stage
 stops with an error if a shift hold end stays under the margin at either
 corner. The shift SDC is one of its make prerequisites, and the final report
-now starts from its database. The stages before it are unchanged, and the
-clean rebuild of this run gave them the same results.
+now starts from its database. The stages before it are unchanged: the
+clean rebuild of this run gave a routed database (``5_route.odb``) and a
+clock tree database (``4_cts.odb``) byte-identical to those of release 1.1's
+clean rebuild (run 010).
 
 From the stage's log (flow extraction, ps)::
 

@@ -1,11 +1,10 @@
 # Miscorrection interrupt: timing and electrical repair within the change
 
-# The step runs once a mode, each in a session of its own, since the
-# functional constraints hold scan_en constant. Only the change's own cells
-# and the nets that touch them may change.
 source $::env(SCRIPTS_DIR)/load.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
 source [file dirname [info script]]/common.tcl
+
+# One session a mode, since the functional constraints hold scan_en constant
 set mode $::env(ECO_REPAIR_MODE)
 if {$mode eq "func"} {
   set stage 8_4

@@ -1,10 +1,10 @@
 # Timing repair of the shrunk block, in the eastern fifth only
 
-# The step runs once a mode, each in a session of its own: the functional
-# constraints hold scan_en constant, and sourcing the shift constraints on top
-# of them would leave it so.
 source $::env(SCRIPTS_DIR)/load.tcl
 source [file dirname [info script]]/common.tcl
+
+# One session a mode, since the functional constraints hold scan_en constant
+# and would keep it so under the shift constraints
 set mode $::env(ECO_REPAIR_MODE)
 if {$mode eq "func"} {
   set stage 7_4

@@ -1,15 +1,12 @@
 # Shift-mode repair of the scan enable tree on the routed block
 
-# The flow's constraints hold scan_en at 0, so no earlier repair saw the tree
-# that it drives. This step times the routed block with the shift constraints
-# alone, because sourcing them on top of the functional ones leaves scan_en
-# constant, and repairs the tree's hold and slew with every other cell and net
-# held as it is. The tree is constant in functional mode, so the functional
-# timing keeps its figures.
 source $::env(SCRIPTS_DIR)/load.tcl
 source [file dirname [info script]]/scan_enable.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
 read_db $::env(RESULTS_DIR)/5_route.odb
+
+# The shift constraints alone. The functional ones hold scan_en at 0, so no
+# earlier repair saw its tree, and sourced under these they would keep it so.
 set ::clock_tree_built 1
 source $::env(IMM_SHIFT_SDC)
 source $::env(PLATFORM_DIR)/setRC.tcl

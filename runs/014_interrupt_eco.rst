@@ -162,10 +162,29 @@ bit 24: its clock-to-output grew with the extra load, and the path keeps
 +54.5 ps at SS (``runs/014_worst_paths.txt``). The ECO's repair held every start
 cell, the flop included, and did not act on a path that met timing.
 
+Clean-checkout make signoff of all three levels
+-----------------------------------------------
+
+``make signoff SIGNOFF_FLAGS=--record`` from a clean checkout of e01d99e
+(``build/`` a fresh link) rebuilt the three levels and their views and ran
+the three sign-off runs side by side, four jobs each. The two released
+levels passed again::
+
+  SIGNOFF PASS imm_shrink: 30 passed; not applicable: antenna, levels, faults, record
+  SIGNOFF PASS imm: 29 passed; not applicable: frozen, antenna, levels, faults, record
+
+The run of ``imm_shrink_eco1`` printed ``lock``, ``rebuilt``, ``design``,
+``placement``, ``size``, ``structure`` and ``frozen`` as passed, and then the
+kernel killed it for lack of memory at 04:33 (its process held 11.6 GB), while
+a CI run of ``.ci/run`` shared the machine with the three sign-off runs. The
+make target carried on with the other two levels, so this ``make signoff``
+failed on that level, and it gave no verdict for it. Three sign-off runs at
+four jobs each need the 47 GB machine to themselves.
+
 Not done here
 -------------
 
-The revision's ``--release`` run and a clean-checkout ``make signoff`` of all
-three levels were not run in this record, so release 2.0 is not named yet. The
-layout signed off here was built in a working tree from the sources of
-234f562, which main holds unchanged.
+The revision's ``--release`` run, and a clean-checkout ``make signoff`` of
+all three levels that ends, are still to be run, so release 2.0 is not named
+yet. The layout signed off in the whole run above was built in a working tree
+from the sources of 234f562, which main holds unchanged.

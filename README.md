@@ -82,8 +82,11 @@ Revision `imm_shrink_eco1` (the miscorrection interrupt, as an ECO on the
 routed `imm_shrink`; run 014) is built by `make eco1` and passed a whole
 sign-off run (SIGNOFF PASS imm_shrink_eco1: 30 passed) and its own checks. It
 is not released: its `--release` run and a clean-checkout `make signoff` of
-all three levels are still to be run, and release 2.0 is not named. Until
-then the chip uses `imm_shrink`.
+all three levels are still to be run, and release 2.0 is not named. The one
+clean-checkout `make signoff` of all three levels so far (e01d99e) passed
+`imm` and `imm_shrink` again, but its `imm_shrink_eco1` run was killed for
+lack of memory while a CI run shared the machine (run 014). Until then the
+chip uses `imm_shrink`.
 
 Known weaknesses, listed with their runs:
 

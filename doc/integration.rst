@@ -8,7 +8,7 @@ AXI4-Lite slave on its north edge. The SoC carries two, one per read channel of
 the dual-actuator drive. Each is a flat ASAP7 block with 24 SRAM macros, running
 at 1.0 GHz (``core_clk``) and 500 MHz (``axi_clk``) at the SS corner.
 
-The block is handed off in two revisions, each as a database with its GDS, LEF,
+The block is handed off in three revisions, each as a database with its GDS, LEF,
 Liberty at SS, TT and FF, netlist, SPEF, SDC, pin plan and sign-off results. The
 ports and registers are specified in the interface specification, and the design
 in the design plan.
@@ -16,12 +16,19 @@ in the design plan.
 Revisions
 ---------
 
-The chip uses the shrunk revision ``imm_shrink``. It is the base with 16.848 um
+The chip uses revision ``imm_shrink_eco1`` from release 2.0 (commit c8afb31,
+run 015): the shrunk revision with the miscorrection interrupt added by an
+ECO, described in its own section below. Its views in
+``views/imm_shrink_eco1/`` replace those of ``imm_shrink``. The rest of this
+section compares the base and ``imm_shrink``, which ``imm_shrink_eco1`` follows
+in outline, pins, macros and supply pins.
+
+The shrunk revision ``imm_shrink`` is the base with 16.848 um
 removed at the east edge, at full height, to make room for the grown soft-output
 detector east of it. The base is the database from which the shrink is made by
 an ECO, and it fits only a chip plan that still gives the block its full width.
-Both revisions are signed off at release 1.2 (run 013), and their netlists are
-the same.
+Both revisions were signed off at release 1.2 (run 013) and again at release
+2.0 (run 015), and their netlists are the same.
 
 The two revisions differ only at the east edge, in the eastern fifth of the
 base (east of x = 269.266 um). North, south and west pins, the macros and the
@@ -121,10 +128,15 @@ revision needs two more shift cycles on chain 7, and the chain still
 inverts. Its figures differ from ``imm_shrink``'s mainly in setup at SS on
 ``core_clk``, +54.5 ps instead of +72.4 ps (run 014).
 
-The revision passed a whole sign-off run (run 014) but has no release yet.
-The chip uses ``imm_shrink`` until release 2.0 names ``imm_shrink_eco1``, whose
-views in ``views/imm_shrink_eco1/`` will then replace those of
-``imm_shrink``.
+The revision is signed off at release 2.0 (commit c8afb31): a clean-checkout
+``make signoff`` gave SIGNOFF PASS on it and on the other two revisions, and
+its ``--release`` run passed (run 015). The chip uses it, and its views in
+``views/imm_shrink_eco1/`` (LEF abstract, Liberty at SS, TT and FF, pin plan;
+GDS, netlist, SPEF and SDC from ``make handoff``) replace those of
+``imm_shrink``. ``IRQ_ENABLE`` bit 3 resets to 0, so ``irq`` does not follow
+the new bit until firmware sets it; firmware that reads ``IRQ_STATUS`` whole
+sees bit 3 set after a miscorrection whatever ``IRQ_ENABLE`` holds, and can
+tell the revisions apart by ``ID``.
 
 Pins
 ----

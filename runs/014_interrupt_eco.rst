@@ -181,10 +181,12 @@ make target carried on with the other two levels, so this ``make signoff``
 failed on that level, and it gave no verdict for it. Three sign-off runs at
 four jobs each need the 47 GB machine to themselves.
 
-Not done here
--------------
+After this run
+--------------
 
-The revision's ``--release`` run, and a clean-checkout ``make signoff`` of
-all three levels that ends, are still to be run, so release 2.0 is not named
-yet. The layout signed off in the whole run above was built in a working tree
-from the sources of 234f562, which main holds unchanged.
+The revision's ``--release`` run and a clean-checkout ``make signoff`` of
+all three levels that ended are run 015 (``runs/015_release_2_0.rst``): all
+three levels gave SIGNOFF PASS there, and their release runs passed, at
+c8afb31, which is release 2.0. The layout signed off in the whole run above
+was built in a working tree from the sources of 234f562; run 015 rebuilt it
+from a clean checkout with the same final DEF.

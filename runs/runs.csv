@@ -13,3 +13,4 @@ run,date,commit,stage reached,setup WNS core_clk ps,setup WNS axi_clk ps,setup T
 012,2026-12-21,92b41c8,"bench, coverage and mutants with seeds 2 and 3 and the default draw (4 of 10 further survivors caught)",n/a,n/a,n/a,n/a,n/a,n/a,n/a,n/a,n/a,runs/012_mutant_draw_tests.rst
 013,2026-12-22,"0f2da5f / eaf0f5f (clean make signoff, --record) / a2dcc5d (release runs)","shift-mode repair of the base's scan enable tree, shrunk revision rebuilt without the detour, clean make signoff of both revisions (SIGNOFF PASS on both) and --release runs",+72.4 (func SS; both),+290.1 (func SS; both),0,+23.3 (shift SS) / +8.0 (FF; both),"none (incremental route of the step's 11 nets; ECO 7 nets)",0 (router); DRC 0 judged markers (both),55262 / 52460,44.7 / 47.1 (routed),70610 routed standard cells (both),runs/013_base_shift_repair.rst
 014,2026-12-22,"4c9f391 to e01d99e (sources of 234f562; layout built in a working tree)","miscorrection-interrupt ECO on the routed imm_shrink (revision imm_shrink_eco1), own checks, views and a whole sign-off run with --record (SIGNOFF PASS); not a release",+54.5 (func SS),+290.7 (func SS),0,+23.3 (shift SS) / +8.1 (FF),"none (incremental route of new and touched nets)",0 (router); DRC 0 judged markers,52460,47.1 (routed),"70616 routed standard cells (55 added, 49 removed)",runs/014_interrupt_eco.rst
+015,2026-12-22,"c8afb31 (clean make signoff, --record; release 2.0)","clean-checkout make signoff of imm, imm_shrink and imm_shrink_eco1 (SIGNOFF PASS on all three, own checks pass) and --release runs of all three (SIGNOFF PASS)",+72.4 / +72.4 / +54.5 (func SS),+290.1 / +290.1 / +290.7 (func SS),0,+8.0 / +8.0 / +8.1 (FF),"none (rebuilt; final DEFs as in the build of run 014)",0 (router); DRC 0 judged markers (all three),55262 / 52460 / 52460,44.7 / 47.1 / 47.1 (routed),"70610 / 70610 / 70616 routed standard cells",runs/015_release_2_0.rst

@@ -9,31 +9,44 @@ of its unsatisfied checks, and firmware reads the bins over AXI4-Lite to
 extrapolate the sector failure rate. The block is flat, in ASAP7, with 24 SRAM
 macros, and runs at 1.0 GHz (core) and 500 MHz (AXI) at the SS corner.
 
-It is handed off in two revisions. The base (`imm`) is the block as signed off
-at RTL freeze. The shrunk revision (`imm_shrink`) is the base with 16.848 um cut
-off its east edge for the neighbouring block, made by an ECO on the routed base
-database. The chip uses `imm_shrink`.
+It is handed off in three revisions. The base (`imm`) is the block as signed
+off at RTL freeze. The shrunk revision (`imm_shrink`) is the base with 16.848 um
+cut off its east edge for the neighbouring block, made by an ECO on the routed
+base database. Revision `imm_shrink_eco1` adds the miscorrection interrupt to
+`imm_shrink` by a functional ECO on its routed database. The chip uses
+`imm_shrink_eco1`.
 
 ![Shrunk revision, routed (run 013, release 1.2): the 24 macros and the logic
 between them; the base, 16.848 um wider, is in
 runs/images/005_final.png](runs/images/013_final.png)
 
-The design is described in `doc/plan.rst` (with the shrunk revision in its
-section Shrunk revision), its ports and registers in `doc/interface.rst`, the
+The design is described in `doc/plan.rst` (with the shrunk revision and the
+interrupt ECO in their own sections), its ports and registers in `doc/interface.rst`, the
 review of the plan in `doc/design_review.rst`, and what the chip must do around
 the block in the integration notes, `doc/integration.rst`.
 
-## Status: release 1.2
+## Status: release 2.0
 
-Release 1.2 is commit a2dcc5d: the sources, scripts, views, configurations,
-pending list and recorded figures that the release runs read. Later commits
-add records and documents only. Each revision's results are in
-`views/imm/signoff.rst` and `views/imm_shrink/signoff.rst`.
+Release 2.0 is commit c8afb31: the sources, patches, scripts, views,
+configurations, pending list and recorded figures that the release runs
+read. Later commits add records and documents only. Each revision's results
+are in `views/imm/signoff.rst`, `views/imm_shrink/signoff.rst` and
+`views/imm_shrink_eco1/signoff.rst`.
 
-**Both revisions are signed off.** A `make signoff` from a clean checkout
-rebuilt both to GDS with their hand-off views, and the whole sign-off command
-gave SIGNOFF PASS on each (run 013, `runs/013_base_shift_repair.rst`). The
-`--release` runs of both at a2dcc5d are recorded there too.
+**All three revisions are signed off.** A `make signoff` from a clean
+checkout of c8afb31 rebuilt the three to GDS with their hand-off views, the
+whole sign-off command gave SIGNOFF PASS on each, and the own checks of each
+passed; the `--release` runs of all three at c8afb31 then gave SIGNOFF PASS
+too (run 015, `runs/015_release_2_0.rst`). Release 1.2 (a2dcc5d, run 013)
+released `imm` and `imm_shrink` with the same layouts.
+
+Revision `imm_shrink_eco1` (run 014, `runs/014_interrupt_eco.rst`) adds
+`IRQ_STATUS` bit 3 MISCORRECTION and `IRQ_ENABLE` bit 3, and reads `ID` as
+0x494D4D02. It is built by `make eco1` on the routed `imm_shrink` from
+patched copies of `rtl/` and `tb/`, with 55 cells added and 49 removed, no
+start cell moved, the two new flops in scan chain 7 (now 2,049 flops), and
+only new and touched nets rerouted; equivalence proves its netlist equal to
+the patched RTL's synthesis.
 
 Since release 1.1 the base has its own shift-mode step after the routed hold
 stage (`flow/shift_repair.tcl`). The layout flow's repairs read the functional
@@ -48,9 +61,16 @@ times both modes.
 
 Closed:
 
-- Every check of the sign-off command on both revisions, at the release bars
-  (run 013). Shift-mode hold is +23.3, +15.1 and +8.0 ps at SS, TT and FF on
+- Every check of the sign-off command on all three revisions, at the release
+  bars (run 015; `imm` and `imm_shrink` also in run 013). Shift-mode hold is +23.3, +15.1 and +8.0 ps at SS, TT and FF on
   both, and the worst slew of the block is 0.2335 ns at SS, on a hold buffer.
+- The interrupt ECO (`imm_shrink_eco1`, runs 014 and 015): the patched bench
+  fails its two new tests on the released RTL and passes on the patched copy;
+  `frozen` keeps pins, pin order, outline, placement and clock tree against
+  `imm_shrink` with only the two new sinks and the 49 removed cells excepted;
+  the goals hold the change's size (55 cells added, 49 removed, 256 nets
+  rerouted) and the shrunk die area; the scan shift test runs through every
+  chain with chain 7 at 2,049 flops; the trees are 6.3 ps apart at SS.
 - The outline change (runs 009 and 013): die 319.734 x 170.640 um, 47.1%
   utilization, one cell moved and nothing added, seven nets rerouted. The pin
   comparison with the base shows no difference on the north, south and west
@@ -59,13 +79,16 @@ Closed:
   same order, layer, y and 0.768 um spacing. The south-edge pin order is
   unchanged from the base. No instance west of the eastern fifth moved,
   changed size or was removed.
-- The hand-off views of both revisions (`make handoff`, runs 008 and 013): GDS,
+- The hand-off views of all three revisions (`make handoff`, runs 008, 013 and
+  015): GDS,
   LEF abstract, Liberty at SS, TT and FF (each model within 0.6 ps of the
   block), netlist, SPEF, SDC and pin plan. The abstracts, models and pin plans
-  are committed in `views/imm` and `views/imm_shrink`, and the sign-off
+  are committed in `views/imm`, `views/imm_shrink` and
+  `views/imm_shrink_eco1`, and the sign-off
   command holds them to the rebuilt ones (`rebuilt`: 5 of 5 on each).
-- The project's own checks pass on both revisions, and each was seen to fail on
-  a broken input (`make own_check_faults`, `make shrink_own_check_faults`).
+- The project's own checks pass on all three revisions, and each was seen to
+  fail on a broken input (`make own_check_faults`,
+  `make shrink_own_check_faults`, `make eco1_own_check_faults`; run 015).
   New since release 1.1: the scan enable tree's slew held to 0.304 ns at SS on
   the flow's extraction (`make scan_enable_slew`), which failed on the release
   1.1 base (0.329 ns).
@@ -76,17 +99,12 @@ Open:
   stated rule shows, and stay listed with the reason in run 012 (one of them
   is an equivalent mutant that the command did not prove). The further DRC
   draws (seeds 2 and 3) found no marker on either revision's layout of
-  release 1.1 (runs 010 and 011); they were not repeated on release 1.2.
+  release 1.1 (runs 010 and 011); they were not repeated on releases 1.2 and
+  2.0.
 
-Revision `imm_shrink_eco1` (the miscorrection interrupt, as an ECO on the
-routed `imm_shrink`; run 014) is built by `make eco1` and passed a whole
-sign-off run (SIGNOFF PASS imm_shrink_eco1: 30 passed) and its own checks. It
-is not released: its `--release` run and a clean-checkout `make signoff` of
-all three levels are still to be run, and release 2.0 is not named. The one
-clean-checkout `make signoff` of all three levels so far (e01d99e) passed
-`imm` and `imm_shrink` again, but its `imm_shrink_eco1` run was killed for
-lack of memory while a CI run shared the machine (run 014). Until then the
-chip uses `imm_shrink`.
+The first clean-checkout `make signoff` of all three levels (e01d99e, run
+014) was killed for lack of memory on `imm_shrink_eco1` while a CI run
+shared the machine; run 015 ran alone, at 3 jobs a run.
 
 Known weaknesses, listed with their runs:
 
@@ -145,8 +163,11 @@ Figures of the base and `imm_shrink` come from run 013: the whole sign-off
 runs of both in the clean-checkout `make signoff` of eaf0f5f (the layouts of
 release 1.2, a2dcc5d), with sign-off command 1.6d, and that build's own
 checks, unless the row names another run. Those of `imm_shrink_eco1` come
-from its whole sign-off run and own checks in run 014, which is not a
-release. All runs are in `runs/runs.csv`.
+from its whole sign-off run and own checks in run 014. Run 015, the
+clean-checkout `make signoff` of release 2.0 (c8afb31), rebuilt all three
+layouts to the same final DEFs as run 014's build, wrote the same recorded
+figures, and its own checks gave the same clock, slew and scan figures. All
+runs are in `runs/runs.csv`.
 
 | target (specification) | base (`imm`) | `imm_shrink` | `imm_shrink_eco1` | source |
 |---|---|---|---|---|
@@ -163,8 +184,8 @@ release. All runs are in `runs/runs.csv`.
 | slew at most 0.32 ns | worst 0.2335 ns (`hold8068/Y`); scan enable tree 0.213 ns on the flow's extraction (own bar 0.304) | the same | worst 0.267 ns (`eco1_cell058648/A1`); scan enable tree 0.213 ns (run 014) | sign-off and `make scan_enable_slew`, run 013 |
 | about 50,000 instances (estimate) | 51,884 synthesized; 70,610 standard cells routed (taps and fill aside) | the same netlist; 70,610 routed | 51,947 synthesized from the patched RTL; 70,616 routed (run 014) | sign-off, run 013 |
 | outline about 2:1, 42% utilization at freeze | 336.582 x 170.640 um; 42.2% at the floorplan, 44.7% routed | 319.734 x 170.640 um (5.006% narrower); 47.1% | as `imm_shrink`; 47.1% (run 014) | floorplan checks, runs 005, 009 and 013 |
-| outline change: north, south and west pins unchanged, east pins in order and spacing | | 0 differences on 604 pins; 4 east pins moved 16.848 um, same layer, y and 0.768 um spacing; south order unchanged | `frozen` (sign-off) and `make shrink_checks`, run 013 | | all 610 pins as in `imm_shrink` (run 014)
-| outline change: netlist equivalent, only the eastern fifth changes | | logic 0 changes; 1 cell moved, 0 added, 7 nets rerouted; 0 instances west of 269.265 um changed | `frozen`, `equiv` and `make shrink_checks`, run 013 | | ECO: 55 cells added, 49 removed, 0 start cells moved; equivalent to the patched RTL's synthesis (run 014)
+| outline change: north, south and west pins unchanged, east pins in order and spacing | | 0 differences on 604 pins; 4 east pins moved 16.848 um, same layer, y and 0.768 um spacing; south order unchanged | all 610 pins as in `imm_shrink` (run 014) | `frozen` (sign-off) and `make shrink_checks`, run 013 |
+| outline change: netlist equivalent, only the eastern fifth changes | | logic 0 changes; 1 cell moved, 0 added, 7 nets rerouted; 0 instances west of 269.265 um changed | ECO: 55 cells added, 49 removed, 0 start cells moved; equivalent to the patched RTL's synthesis (run 014) | `frozen`, `equiv` and `make shrink_checks`, run 013 |
 | SLVT at most 32% of instances | 0.6% routed | 0.6% | 0.6% (run 014) | floorplan checks, run 013 |
 | 216 cycles per iteration at 64 lanes | 216.0 (pass gap 1.3 cycles) | the same RTL | 216.0 (run 014) | bench, run 013 |
 | coverage 90% of lines and branches | lines 99.2%, branches 97.1% | the same | lines 99.2%, branches 97.3% (run 014) | sign-off, run 013 |
@@ -192,7 +213,7 @@ placed DEF of the base and on the synthesized netlist for `imm_shrink`
 
 rebuilds everything from a clean checkout: the base to GDS, the shrunk
 revision by the ECO (`make shrink shrink_gds`), and the hand-off views of both
-(`make handoff`). It then runs the whole sign-off command on the two revisions
+(`make handoff`). It then runs the whole sign-off command on the revisions
 side by side (`SIGNOFF_JOBS` jobs each) and the project's own checks: the scan
 shift test, the clock report, the scan enable slew check, the floorplan check
 (with the shrunk revision's targets for `imm_shrink`), the ECO's rules against
@@ -215,8 +236,9 @@ eco1_gds` runs the ECO on the shrunk revision's database, and `eco1_checks`,
 `eco1_own_check_faults` and `eco1_picture` are its own checks and its
 close-up. CI also runs the revision's lock, design and bench checks and its
 early check on its synthesized netlist (`make bench_eco1 early_eco1`), and
-`make signoff` builds and signs off all three levels side by side, four jobs
-each.
+`make signoff` builds and signs off all three levels side by side,
+`SIGNOFF_JOBS` jobs each (4 unless set; run 015 used 3 on the 47 GB machine,
+alone).
 
 ## Tools
 

@@ -16,6 +16,11 @@ ECO1_SYNTH_DIR := build/eco1/synth
 ECO1_EQCHECK_DIR := build/eco1/eqcheck
 ECO1_XCHECK_DIR := build/eco1/xcheck
 
+# Revision imm_metal_eco1: the twice-patched copy in build/irq_set, whose
+# synthesis is the metal change's reference
+METAL_SYNTH_DIR := build/irq_set/synth
+METAL_EQCHECK_DIR := build/irq_set/eqcheck
+
 # RTL in reading order, from design.json once it exists
 ifneq ($(wildcard design.json),)
 SYNTH_RTL := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
@@ -23,17 +28,22 @@ else
 SYNTH_RTL := rtl/imm_code_pkg.sv $(filter-out rtl/imm_code_pkg.sv,$(wildcard rtl/*.sv))
 endif
 ECO1_SYNTH_RTL := $(if $(wildcard design_eco1.json),$(shell python3 -c 'import json; print(" ".join(json.load(open("design_eco1.json"))["files"]))'))
+METAL_SYNTH_RTL := $(if $(wildcard design_metal_eco1.json),$(shell python3 -c 'import json; print(" ".join(json.load(open("design_metal_eco1.json"))["files"]))'))
 
 # Each step's inputs by target; private keeps them off the prerequisites
 $(SYNTH_DIR)/imm.v: private NETLIST_RTL = $(SYNTH_RTL)
 $(SYNTH_DIR)/imm.v: $(SYNTH_RTL)
 $(ECO1_SYNTH_DIR)/imm.v: private NETLIST_RTL = $(ECO1_SYNTH_RTL)
 $(ECO1_SYNTH_DIR)/imm.v: $(ECO1_SYNTH_RTL)
+$(METAL_SYNTH_DIR)/imm.v: private NETLIST_RTL = $(METAL_SYNTH_RTL)
+$(METAL_SYNTH_DIR)/imm.v: $(METAL_SYNTH_RTL)
 
 $(EQCHECK_DIR)/passed: private NETLIST_DIR = $(SYNTH_DIR)
 $(EQCHECK_DIR)/passed: $(SYNTH_DIR)/imm.v
 $(ECO1_EQCHECK_DIR)/passed: private NETLIST_DIR = $(ECO1_SYNTH_DIR)
 $(ECO1_EQCHECK_DIR)/passed: $(ECO1_SYNTH_DIR)/imm.v
+$(METAL_EQCHECK_DIR)/passed: private NETLIST_DIR = $(METAL_SYNTH_DIR)
+$(METAL_EQCHECK_DIR)/passed: $(METAL_SYNTH_DIR)/imm.v
 
 $(XCHECK_DIR)/passed: private XCHECK_RTL = $(SYNTH_RTL)
 $(XCHECK_DIR)/passed: private XCHECK_MODELS = rtl/models
@@ -44,11 +54,12 @@ $(ECO1_XCHECK_DIR)/passed: $(ECO1_SYNTH_RTL)
 
 # Synthesis
 # A failed run leaves no netlist behind, so make never takes it for done.
-.PHONY: synth synth_eco1
+.PHONY: synth synth_eco1 synth_metal_eco1
 synth: $(SYNTH_DIR)/imm.v
 synth_eco1: $(ECO1_SYNTH_DIR)/imm.v
+synth_metal_eco1: $(METAL_SYNTH_DIR)/imm.v
 
-$(SYNTH_DIR)/imm.v $(ECO1_SYNTH_DIR)/imm.v: tools/synth.tcl tools/cells_by_unit.py constraints/imm_func.sdc
+$(SYNTH_DIR)/imm.v $(ECO1_SYNTH_DIR)/imm.v $(METAL_SYNTH_DIR)/imm.v: tools/synth.tcl tools/cells_by_unit.py constraints/imm_func.sdc
 	mkdir -p $(@D)
 	$(SYNTH) tools/synth.tcl $(@D) $(NETLIST_RTL) > $(@D)/synth.log 2>&1 \
 		|| { rm -f $@; tail -n 20 $(@D)/synth.log; exit 1; }
@@ -60,11 +71,12 @@ $(SYNTH_DIR)/imm.v $(ECO1_SYNTH_DIR)/imm.v: tools/synth.tcl tools/cells_by_unit.
 # Equivalence of the netlist with the RTL
 # The checker refuses inputs in its working folder and paths through links,
 # so it runs in the real folder with its inputs in in/ below it.
-.PHONY: equiv equiv_eco1
+.PHONY: equiv equiv_eco1 equiv_metal_eco1
 equiv: $(EQCHECK_DIR)/passed
 equiv_eco1: $(ECO1_EQCHECK_DIR)/passed
+equiv_metal_eco1: $(METAL_EQCHECK_DIR)/passed
 
-$(EQCHECK_DIR)/passed $(ECO1_EQCHECK_DIR)/passed: tools/eqcheck.yaml
+$(EQCHECK_DIR)/passed $(ECO1_EQCHECK_DIR)/passed $(METAL_EQCHECK_DIR)/passed: tools/eqcheck.yaml
 	rm -rf $(@D) && mkdir -p $(@D)/in
 	cp $(NETLIST_DIR)/imm.v $(NETLIST_DIR)/reference.v $(NETLIST_DIR)/reference.v.boxes $(@D)/in/
 	cp -r $(NETLIST_DIR)/stages $(@D)/in/stages
@@ -89,3 +101,20 @@ $(XCHECK_DIR)/passed $(ECO1_XCHECK_DIR)/passed: tests/xcheck/reset_x_tb.sv
 		|| { tail -n 20 $(@D)/sim.log; exit 1; }
 	grep -q "XCHECK PASS" $(@D)/sim.log || { tail -n 20 $(@D)/sim.log; exit 1; }
 	touch $@
+
+# Builds that take Verilator's options, for the scan shift test on layout
+# netlists and for the decoder unit test. The flow's own default, plain
+# Verilator, holds where this file is not included.
+SCAN_VERILATOR ?= $(SIMULATOR) verilate
+UNIT_VERILATOR ?= $(SIMULATOR) verilate
+
+.PHONY: decoder_unit
+decoder_unit:
+	$(PYTHON) tests/unit/run_decoder_unit.py --simulator "$(UNIT_VERILATOR)"
+
+# Revision imm_metal_eco1: the metal change's logic mapped onto the spare
+# groups' cell types alone
+build/irq_set/patch/patch.v: eco/irq_set/patch.v build/irq_set/patch/spare_cells.lib
+	$(SYNTH) --top irq_set_patch --lib build/irq_set/patch/spare_cells.lib -o $@ eco/irq_set/patch.v \
+		> $(@D)/synth.log 2>&1 || { rm -f $@; tail -n 20 $(@D)/synth.log; exit 1; }
+	grep -h "FLOW-040\|PROOF-001" $(@D)/synth.log

@@ -143,7 +143,8 @@ $(ECO1_REPORTS)/final.png: $(ECO1_RESULTS)/6_final.def $(FLOW_DIR)/picture.tcl
 # floorplan check with the shrunk revision's targets.
 ECO1_CHANGE_LISTS = $(addprefix $(ECO1_REPORTS)/,8_1_logic_cells.txt 8_4_cells.txt 8_5_cells.txt)
 
-.PHONY: eco1_checks eco1_scan_test eco1_clock_report eco1_scan_enable_slew eco1_own_check_faults signoff_eco1
+.PHONY: eco1_checks eco1_scan_test eco1_clock_report eco1_scan_enable_slew eco1_own_check_faults signoff_eco1 \
+  signoff_eco1_run signoff_eco1_own
 
 eco1_checks: $(ECO1_RESULTS)/6_final.def
 	python3 $(FLOW_ROOT)/scripts/compare_def.py --before $(SHRINK_RESULTS)/6_final.def \
@@ -173,7 +174,7 @@ eco1_own_check_faults: $(ECO1_RESULTS)/6_final.def $(ECO1_RESULTS)/6_final.v
 	  --results $(ECO1_RESULTS) --flow-make "$(ECO1_MAKE)"
 	python3 $(FLOW_ROOT)/scripts/own_check_faults.py scan_enable_slew --work $(FAULT_WORK)/eco1 \
 	  --results $(ECO1_RESULTS) --flow-make "$(ECO1_MAKE) $(SCAN_ENABLE_SLEW)"
-	python3 $(FLOW_ROOT)/scripts/own_check_faults.py scan --work $(FAULT_WORK)/eco1 \
+	python3 $(FLOW_ROOT)/scripts/own_check_faults.py scan --work $(FLOW_ROOT)/build/scan_test/eco1 \
 	  --netlist $(ECO1_RESULTS)/6_final.v --chains $(ECO1_RESULTS)/scan_chains.txt \
 	  --liberty $(SCAN_LIBERTY) --models $(wildcard $(FLOW_ROOT)/rtl/models/*.sv) \
 	  --verilator "$(SCAN_VERILATOR)"
@@ -181,7 +182,15 @@ eco1_own_check_faults: $(ECO1_RESULTS)/6_final.def $(ECO1_RESULTS)/6_final.v
 # Sign-off of the revision, with its own checks
 signoff_eco1: views $(ECO1_RESULTS)/6_final.gds
 	status=0; \
-	$(SIGNOFF) run signoff/imm_shrink_eco1.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out build/signoff/imm_shrink_eco1 || status=1; \
+	$(MAKE) --no-print-directory signoff_eco1_run || status=1; \
+	$(MAKE) --no-print-directory signoff_eco1_own || status=1; \
+	exit $$status
+
+signoff_eco1_run: views $(ECO1_RESULTS)/6_final.gds
+	$(SIGNOFF) run signoff/imm_shrink_eco1.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out build/signoff/imm_shrink_eco1
+
+signoff_eco1_own: $(ECO1_RESULTS)/6_final.gds
+	status=0; \
 	$(MAKE) --no-print-directory eco1_scan_test || status=1; \
 	$(MAKE) --no-print-directory eco1_clock_report || status=1; \
 	$(MAKE) --no-print-directory eco1_scan_enable_slew || status=1; \

@@ -30,7 +30,7 @@ SHRINK_MAKE = $(MAKE) -j1 --no-print-directory -f $(FLOW_HOME)/Makefile \
   SHRINK_SHIFT_SDC=$(SHRINK_SHIFT_SDC)
 
 .PHONY: shrink shrink_gds shrink_timing shrink_scan_test shrink_clock_report shrink_scan_enable_slew shrink_checks \
-  shrink_own_check_faults signoff_shrink
+  shrink_own_check_faults signoff_shrink signoff_shrink_run signoff_shrink_own
 
 shrink: $(SHRINK_RESULTS)/6_final.def $(SHRINK_REPORTS)/final.png
 
@@ -120,7 +120,15 @@ shrink_own_check_faults: $(SHRINK_RESULTS)/6_final.def
 # Sign-off of the shrunk revision, with its own checks
 signoff_shrink: views $(SHRINK_RESULTS)/6_final.gds
 	status=0; \
-	$(SIGNOFF) run signoff/imm_shrink.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out build/signoff/imm_shrink || status=1; \
+	$(MAKE) --no-print-directory signoff_shrink_run || status=1; \
+	$(MAKE) --no-print-directory signoff_shrink_own || status=1; \
+	exit $$status
+
+signoff_shrink_run: views $(SHRINK_RESULTS)/6_final.gds
+	$(SIGNOFF) run signoff/imm_shrink.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out build/signoff/imm_shrink
+
+signoff_shrink_own: $(SHRINK_RESULTS)/6_final.gds
+	status=0; \
 	$(MAKE) --no-print-directory shrink_scan_test || status=1; \
 	$(MAKE) --no-print-directory shrink_clock_report || status=1; \
 	$(MAKE) --no-print-directory shrink_scan_enable_slew || status=1; \

@@ -127,7 +127,7 @@ GRADE_CHANGE_LISTS = $(addprefix $(GRADE_REPORTS)/,9_1_setup_cells.txt 9_2_hold_
 GRADE_PINS = $(FLOW_ROOT)/build/grade_checks
 
 .PHONY: 1g1_checks 1g1_scan_test 1g1_clock_report 1g1_scan_enable_slew 1g1_own_check_faults 1g1_picture \
-  1g1_timing signoff_1g1
+  1g1_timing signoff_1g1 signoff_1g1_run signoff_1g1_own
 
 1g1_checks: $(GRADE_RESULTS)/6_final.def
 	python3 $(FLOW_ROOT)/scripts/compare_def.py --before $(ECO1_RESULTS)/6_final.def \
@@ -168,7 +168,7 @@ GRADE_PINS = $(FLOW_ROOT)/build/grade_checks
 	  --results $(GRADE_RESULTS) --flow-make "$(GRADE_MAKE)"
 	python3 $(FLOW_ROOT)/scripts/own_check_faults.py scan_enable_slew --work $(FAULT_WORK)/1g1 \
 	  --results $(GRADE_RESULTS) --flow-make "$(GRADE_MAKE) $(SCAN_ENABLE_SLEW)"
-	python3 $(FLOW_ROOT)/scripts/own_check_faults.py scan --work $(FAULT_WORK)/1g1 \
+	python3 $(FLOW_ROOT)/scripts/own_check_faults.py scan --work $(FLOW_ROOT)/build/scan_test/1g1 \
 	  --netlist $(GRADE_RESULTS)/6_final.v --chains $(GRADE_RESULTS)/scan_chains.txt \
 	  --liberty $(SCAN_LIBERTY) --models $(wildcard $(FLOW_ROOT)/rtl/models/*.sv) \
 	  --verilator "$(SCAN_VERILATOR)"
@@ -177,8 +177,18 @@ GRADE_PINS = $(FLOW_ROOT)/build/grade_checks
 # 1.0 GHz grade's limits, timing only
 signoff_1g1: views $(GRADE_RESULTS)/6_final.gds
 	status=0; \
+	$(MAKE) --no-print-directory signoff_1g1_run || status=1; \
+	$(MAKE) --no-print-directory signoff_1g1_own || status=1; \
+	exit $$status
+
+signoff_1g1_run: views $(GRADE_RESULTS)/6_final.gds
+	status=0; \
 	$(SIGNOFF) run signoff/imm_1g1.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out build/signoff/imm_1g1 || status=1; \
 	$(SIGNOFF) run signoff/imm_1g1_at_1g0.toml --only timing -j $(SIGNOFF_JOBS) --out build/signoff/imm_1g1_at_1g0 || status=1; \
+	exit $$status
+
+signoff_1g1_own: $(GRADE_RESULTS)/6_final.gds
+	status=0; \
 	$(MAKE) --no-print-directory 1g1_scan_test || status=1; \
 	$(MAKE) --no-print-directory 1g1_clock_report || status=1; \
 	$(MAKE) --no-print-directory 1g1_scan_enable_slew || status=1; \

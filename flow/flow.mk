@@ -87,7 +87,7 @@ $(FLOW_REPORTS)/congestion.png: $(FLOW_RESULTS)/5_1_grt.def $(FLOW_DIR)/picture.
 # Detailed route and filler cells
 # The global route is taken as it stands, so the stock do-route, which
 # starts with the global route again, is not used.
-.PHONY: route shift finish gds def timing scan_test clock_report scan_enable_slew own_check_faults signoff_base
+.PHONY: route shift finish gds def timing scan_test clock_report scan_enable_slew own_check_faults signoff_base signoff_base_run signoff_base_own
 
 route: $(FLOW_RESULTS)/5_route.odb
 
@@ -178,7 +178,7 @@ own_check_faults: $(FLOW_RESULTS)/3_place.def $(FLOW_RESULTS)/2_floorplan.def $(
 	  --results $(FLOW_RESULTS) --flow-make "$(FLOW_MAKE)"
 	python3 $(FLOW_ROOT)/scripts/own_check_faults.py scan_enable_slew --work $(FAULT_WORK) \
 	  --results $(FLOW_RESULTS) --flow-make "$(FLOW_MAKE) $(SCAN_ENABLE_SLEW)"
-	python3 $(FLOW_ROOT)/scripts/own_check_faults.py scan --work $(FAULT_WORK) \
+	python3 $(FLOW_ROOT)/scripts/own_check_faults.py scan --work $(FLOW_ROOT)/build/scan_test/$(SCAN_STAGE) \
 	  --netlist $(FLOW_RESULTS)/$(SCAN_STAGE).v --chains $(FLOW_RESULTS)/scan_chains.txt \
 	  --liberty $(SCAN_LIBERTY) --models $(wildcard $(FLOW_ROOT)/rtl/models/*.sv) \
 	  --verilator "$(SCAN_VERILATOR)"
@@ -188,7 +188,15 @@ own_check_faults: $(FLOW_RESULTS)/3_place.def $(FLOW_RESULTS)/2_floorplan.def $(
 # failure fails the target.
 signoff_base: views gds $(FLOW_RESULTS)/6_final.v
 	status=0; \
-	$(SIGNOFF) run signoff/imm.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out build/signoff/imm || status=1; \
+	$(MAKE) --no-print-directory signoff_base_run || status=1; \
+	$(MAKE) --no-print-directory signoff_base_own || status=1; \
+	exit $$status
+
+signoff_base_run: views gds $(FLOW_RESULTS)/6_final.v
+	$(SIGNOFF) run signoff/imm.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out build/signoff/imm
+
+signoff_base_own: gds $(FLOW_RESULTS)/6_final.v
+	status=0; \
 	$(MAKE) --no-print-directory scan_test || status=1; \
 	$(MAKE) --no-print-directory clock_report || status=1; \
 	$(MAKE) --no-print-directory scan_enable_slew || status=1; \

@@ -138,6 +138,9 @@ def main():
                         help="east end of the north and south pins (default: 90%% of the die)")
     parser.add_argument("--macro-limit-um", type=float,
                         help="east end of the macros (default: 90%% of the core)")
+    parser.add_argument("--spare-prefix", default="spare_",
+                        help="name start of spare cells, which are counted apart from the function's")
+    parser.add_argument("--chains", help="scan chain list (scan_chains.txt), whose lengths the scan flops must fill")
     args = parser.parse_args()
 
     misses = []
@@ -159,27 +162,34 @@ def main():
         misses.append(f"no LEF size for {', '.join(missing)}")
         components = [c for c in components if c["master"] in sizes]
 
-    # Utilization at the floorplan
+    # Utilization at the floorplan, of the function's cells
+    spare = lambda c: c["name"].startswith(args.spare_prefix) and not c["master"].startswith(("FILLER", "DECAP"))
+    area = lambda cells: sum(sizes[c["master"]][0] * sizes[c["master"]][1] for c in cells if c["master"] in sizes
+                             and not c["master"].startswith(("FILLER", "DECAP")))
     floorplan = read_def(args.floorplan_def)[1] if args.floorplan_def else components
-    used = sum(sizes[c["master"]][0] * sizes[c["master"]][1] for c in floorplan if c["master"] in sizes
-               and not c["master"].startswith(("FILLER", "DECAP")))
+    used = area(c for c in floorplan if not spare(c))
     utilization = 100.0 * used / core_area
     print(f"utilization {utilization:.1f}% of a {core_width:.2f} x {core[3] - core[1]:.2f} um core")
     if abs(utilization - args.utilization_target) > UTILIZATION_TOLERANCE:
         misses.append(f"utilization {utilization:.1f}%, target {args.utilization_target} +- {UTILIZATION_TOLERANCE}")
     if args.floorplan_def:
-        used_here = sum(sizes[c["master"]][0] * sizes[c["master"]][1] for c in components
-                        if not c["master"].startswith(("FILLER", "DECAP")))
+        used_here = area(c for c in components if not spare(c))
         print(f"utilization of this layout {100.0 * used_here / core_area:.1f}%")
 
     # Vt mix
     standard = [c for c in components if c["master"] not in MACRO_COUNTS
                 and not c["master"].startswith(("FILLER", "DECAP", "TAPCELL"))]
+    spares = [c for c in standard if spare(c)]
+    standard = [c for c in standard if not spare(c)]
     slvt = sum(1 for c in standard if c["master"].endswith("_SL"))
     slvt_share = 100.0 * slvt / len(standard) if standard else 100.0
     print(f"SLVT {slvt} of {len(standard)} standard cells ({slvt_share:.1f}%)")
     if slvt_share > SLVT_LIMIT_PCT:
         misses.append(f"SLVT share {slvt_share:.1f}%, limit {SLVT_LIMIT_PCT}%")
+    spare_area = area(spares)
+    spare_slvt = sum(1 for c in spares if c["master"].endswith("_SL"))
+    print(f"spares: {len(spares)} cells, {spare_area:.2f} um2 ({100.0 * spare_area / core_area:.2f}% of the core), "
+          f"SLVT {spare_slvt} ({100.0 * spare_slvt / len(spares) if spares else 0.0:.1f}%)")
 
     # Macros
     macros = [c for c in components if c["master"] in MACRO_COUNTS]
@@ -279,13 +289,31 @@ def main():
 
     # Scan flops
     # The chains' lockup latches are part of scan, not flops to be swapped.
+    # Spare flops are scan masters left out of the chains, so they are counted apart.
     lockups = [c for c in components if c["name"].startswith("scan_lockup_") and c["master"].startswith("DLL")]
-    flops = [c for c in components if FLOP.match(c["master"]) and c not in lockups]
+    spare_flops = [c for c in components if FLOP.match(c["master"]) and spare(c)]
+    flops = [c for c in components if FLOP.match(c["master"]) and c not in lockups and not spare(c)]
     synchronizers = [c for c in flops if SYNCHRONIZER.search(c["name"])]
     unscanned = [c for c in flops if not c["master"].startswith("SDF") and c not in synchronizers]
-    print(f"{len(flops)} flops: {len(flops) - len(synchronizers) - len(unscanned)} scan, "
+    scanned = len(flops) - len(synchronizers) - len(unscanned)
+    print(f"{len(flops)} flops: {scanned} scan, "
           f"{len(synchronizers)} synchronizer, {len(unscanned)} without scan; "
-          f"{len(lockups)} lockup latches")
+          f"{len(lockups)} lockup latches; {len(spare_flops)} spare flops")
+    if args.chains:
+        lengths = []
+        for line in Path(args.chains).read_text().splitlines():
+            words = line.split()
+            if not words or words[0].startswith("#"):
+                continue
+            if len(words) < 2 or not words[1].isdigit():
+                misses.append(f"cannot read chain line '{line}'")
+                continue
+            lengths.append(int(words[1]))
+        print(f"{len(lengths)} chains of {sum(lengths)} flops")
+        if not lengths:
+            misses.append(f"no chains in {args.chains}")
+        elif sum(lengths) != scanned:
+            misses.append(f"{scanned} scan flops of the function, and the chains hold {sum(lengths)}")
     if not flops:
         misses.append("no flops found")
     for flop in unscanned[:20]:

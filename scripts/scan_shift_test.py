@@ -3,15 +3,19 @@
 
 import argparse
 import gzip
+import hashlib
 import pathlib
 import random
 import re
 import shlex
+import shutil
 import subprocess
 import sys
+import time
 
 FLUSH_ONES = 64
 TAIL = 64
+SPARE_TIED_PINS = ("D", "SI", "SE", "CLK")
 
 
 def fail(message):
@@ -44,6 +48,40 @@ def read_ports(netlist_text, top):
         for name in names.split(","):
             ports.append((direction, width or "", name.strip()))
     return module[0], ports
+
+
+def read_instances(module):
+    instances = []
+    for cell, name, body in re.findall(r"^\s*(\w+)\s+(\\\S+|\w+)\s*\((.*?)\);", module, re.S | re.M):
+        pins = {pin: net.strip() for pin, net in re.findall(r"\.(\w+)\(([^()]*)\)", body)}
+        instances.append((cell, name, pins))
+    return instances
+
+
+def bare(name):
+    return name.strip().lstrip("\\")
+
+
+def check_spares(instances, spares):
+    # A spare flop may only see the tie-low net of its group, or a constant 0
+    tied_low = {"1'b0", "1'h0"}
+    tied_low.update(pins["L"] for cell, _, pins in instances if cell.startswith("TIELO") and "L" in pins)
+    problems = []
+    for _, name, pins in spares:
+        for pin in SPARE_TIED_PINS:
+            net = pins.get(pin)
+            if not net:
+                problems.append(f"spare flop {bare(name)}: {pin} is not connected")
+            elif net not in tied_low:
+                problems.append(f"spare flop {bare(name)}: {pin} is on {bare(net)}, not tied low")
+    return problems
+
+
+def middle_flop(flops):
+    # The fault case of the own checks holds this flop's SI low at run time.
+    if not flops:
+        fail("no functional scan flop in the netlist")
+    return flops[len(flops) // 2][1]
 
 
 def cell_models(liberty_files, work, yosys):
@@ -79,7 +117,9 @@ def stimulus(chains, cycles, seed):
     return streams
 
 
-def testbench(top, ports, chains, cycles, work):
+def testbench(top, ports, chains, cycles, work, broken_flop):
+    if broken_flop.startswith("\\"):
+        broken_flop += " "
     lines = ["`timescale 1ns/1ps", "module scan_shift_tb;"]
     for direction, width, name in ports:
         kind = "logic" if direction == "input" else "wire"
@@ -97,6 +137,14 @@ def testbench(top, ports, chains, cycles, work):
         "  end",
         "  assign axi_clk = core_clk;",
         "",
+        "  // Fault case, chosen at run time so that it runs on the same model",
+        "  initial",
+        '    if ($test$plusargs("tie_si_low"))',
+        f"      force dut.{broken_flop}.SI = 1'b0;",
+        "",
+        "  string stimulus_file;",
+        "  string response_file;",
+        "",
         "  initial begin",
     ]
     for direction, _, name in ports:
@@ -107,13 +155,15 @@ def testbench(top, ports, chains, cycles, work):
         "    axi_rst_n = 1;",
         "    scan_mode = 1;",
         "    scan_en = 1;",
-        f'    $readmemh("{work / "stimulus.hex"}", stimulus);',
+        '    if (!$value$plusargs("stimulus=%s", stimulus_file) || !$value$plusargs("response=%s", response_file))',
+        '      $fatal(1, "+stimulus= and +response= are needed");',
+        "    $readmemh(stimulus_file, stimulus);",
         f"    for (int cycle = 0; cycle < {cycles}; cycle++) begin",
         "      @(negedge core_clk);",
         "      response[cycle] = scan_out;",
         "      scan_in = stimulus[cycle];",
         "    end",
-        f'    $writememh("{work / "response.hex"}", response);',
+        "    $writememh(response_file, response);",
         "    $finish;",
         "  end",
         "endmodule",
@@ -136,6 +186,12 @@ def main():
     parser.add_argument("--yosys", default="yosys")
     parser.add_argument("--seed", type=int, default=1)
     parser.add_argument("--jobs", type=int, default=8)
+    parser.add_argument("--spare-prefix", default="spare_",
+                        help="instance names of spare flops, which sit in no chain and must be tied low")
+    parser.add_argument("--structure-only", action="store_true",
+                        help="check the flops against the chain list and stop before the simulation")
+    parser.add_argument("--tie-si-low", action="store_true",
+                        help="hold the middle scan flop's SI low, a broken chain that must fail")
     args = parser.parse_args()
 
     work = pathlib.Path(args.work).resolve()
@@ -151,15 +207,31 @@ def main():
     if not width or int(width[1]) + 1 != len(chains):
         fail(f"{len(chains)} chains listed, but scan_out has {int(width[1]) + 1 if width else 1} bits")
 
-    # Every scan flop of the netlist must sit in a listed chain.
-    flops = len(re.findall(r"^\s*SDF\w+\s+\S+\s*\(", module, re.M))
+    # Every scan flop outside the spare groups must sit in a listed chain.
+    instances = read_instances(module)
+    scan_flops = [instance for instance in instances if instance[0].startswith("SDF")]
+    spares = [flop for flop in scan_flops if bare(flop[1]).startswith(args.spare_prefix)]
+    flops = [flop for flop in scan_flops if not bare(flop[1]).startswith(args.spare_prefix)]
     listed = sum(chain["length"] for chain in chains)
-    if flops != listed:
-        fail(f"the netlist has {flops} scan flops, the chains list {listed}")
+    if len(flops) != listed:
+        fail(f"the netlist has {len(flops)} scan flops outside the spare groups, the chains list {listed}")
+    flop_names = {bare(flop[1]) for flop in flops}
     for chain in chains:
         for end in ("first", "last"):
-            if chain[end].replace("\\", "") not in module.replace("\\", ""):
-                fail(f"chain {chain['index']}: {end} flop {chain[end]} not in the netlist")
+            if chain[end].replace("\\", "") not in flop_names:
+                fail(f"chain {chain['index']}: {end} flop {chain[end]} not among the netlist's functional scan flops")
+
+    # Spare flops
+    problems = check_spares(instances, spares)
+    for problem in problems:
+        print(problem)
+    if problems:
+        broken = len({problem.split(":")[0] for problem in problems})
+        fail(f"{broken} of {len(spares)} spare flops have pins that are not tied low")
+    print(f"{len(spares)} spare flops checked, {', '.join(SPARE_TIED_PINS)} tied low")
+    if args.structure_only:
+        print(f"PASS: {len(chains)} chains, {listed} scan flops and {len(spares)} spare flops in the netlist")
+        return
 
     longest = max(chain["length"] for chain in chains)
     cycles = 3 * longest + FLUSH_ONES + 2 * TAIL
@@ -170,26 +242,55 @@ def main():
             hex_file.write(f"{value:02x}\n")
 
     models = cell_models(args.liberty, work, args.yosys)
-    bench = testbench(args.top, ports, chains, cycles, work)
-    response_path = work / "response.hex"
-    response_path.unlink(missing_ok=True)
+    bench = testbench(args.top, ports, chains, cycles, work, middle_flop(flops))
     build = work / "obj_dir"
-    command = shlex.split(args.verilator) + [
-        "--binary", "--timing", "-O1", "--x-assign", "unique", "--x-initial", "unique",
-        "-Wno-fatal", "-Wno-lint", "-Wno-style", "-Wno-MULTIDRIVEN", "--top-module", "scan_shift_tb",
-        "--Mdir", str(build), "-j", str(args.jobs), "--build-jobs", str(args.jobs),
-        str(bench), str(models), *args.models, args.netlist]
-    print(" ".join(command))
-    result = subprocess.run(command, capture_output=True, text=True)
-    (work / "build.log").write_text(result.stdout + result.stderr)
-    if result.returncode:
-        print(result.stderr[-3000:])
-        fail(f"the netlist did not build, see {work / 'build.log'}")
-    result = subprocess.run([str(build / "Vscan_shift_tb"), "+verilator+rand+reset+2",
-                             f"+verilator+seed+{args.seed}"], capture_output=True, text=True)
-    (work / "run.log").write_text(result.stdout + result.stderr)
+    binary = build / "Vscan_shift_tb"
+    options = ["--binary", "--timing", "-O1", "--x-assign", "unique", "--x-initial", "unique",
+               "-Wno-fatal", "-Wno-lint", "-Wno-style", "-Wno-MULTIDRIVEN", "--top-module", "scan_shift_tb"]
+    sources = [str(pathlib.Path(source).resolve()) for source in [bench, models, *args.models, args.netlist]]
+
+    # The model is built once for every run on the same inputs, the fault
+    # case included. A different simulator starts from an empty folder.
+    digest = hashlib.sha256(args.verilator.encode())
+    for part in options + sources:
+        digest.update(part.encode())
+    for source in sources:
+        digest.update(pathlib.Path(source).read_bytes())
+    stamp = build / "inputs.sha256"
+    simulator_file = build / "simulator.txt"
+    if binary.exists() and stamp.exists() and stamp.read_text() == digest.hexdigest():
+        print(f"model in {build} is up to date with its inputs, not rebuilt")
+    else:
+        if build.exists() and (not simulator_file.exists() or simulator_file.read_text() != args.verilator):
+            shutil.rmtree(build)
+        stamp.unlink(missing_ok=True)
+        command = shlex.split(args.verilator) + options + [
+            "--Mdir", str(build), "-j", str(args.jobs), "--build-jobs", str(args.jobs), *sources]
+        print(" ".join(command))
+        started = time.monotonic()
+        result = subprocess.run(command, capture_output=True, text=True)
+        (work / "build.log").write_text(result.stdout + result.stderr)
+        if result.returncode or not binary.exists():
+            print(result.stderr[-3000:])
+            fail(f"the netlist did not build, see {work / 'build.log'}")
+        print(f"model built in {time.monotonic() - started:.0f} s")
+        simulator_file.write_text(args.verilator)
+        stamp.write_text(digest.hexdigest())
+
+    case = "_tie_si_low" if args.tie_si_low else ""
+    response_path = work / f"response{case}.hex"
+    response_path.unlink(missing_ok=True)
+    run = [str(binary), "+verilator+rand+reset+2", f"+verilator+seed+{args.seed}",
+           f"+stimulus={work / 'stimulus.hex'}", f"+response={response_path}"]
+    if args.tie_si_low:
+        run.append("+tie_si_low")
+        print(f"SI of {bare(middle_flop(flops))} held low")
+    started = time.monotonic()
+    result = subprocess.run(run, capture_output=True, text=True)
+    (work / f"run{case}.log").write_text(result.stdout + result.stderr)
     if result.returncode or not response_path.exists():
-        fail(f"the simulation did not finish, see {work / 'run.log'}")
+        fail(f"the simulation did not finish, see {work / f'run{case}.log'}")
+    print(f"simulation ran in {time.monotonic() - started:.1f} s")
 
     responses = [int(line, 16) for line in response_path.read_text().split() if not line.startswith("//")]
     if len(responses) != cycles:
@@ -214,7 +315,8 @@ def main():
         failed += bool(errors)
     if failed:
         fail(f"{failed} of {len(chains)} chains shift wrongly")
-    print(f"PASS: {len(chains)} chains, {listed} scan flops, flush and pattern shifted through")
+    print(f"PASS: {len(chains)} chains, {listed} scan flops, flush and pattern shifted through, "
+          f"{len(spares)} spare flops tied low")
 
 
 if __name__ == "__main__":

@@ -2,6 +2,7 @@
 """Decoder unit test: runs the unit testbench on each case and compares with the reference model."""
 
 import argparse
+import shlex
 import shutil
 import subprocess
 import sys
@@ -20,18 +21,19 @@ SOURCES = ROOT / "tests" / "unit" / "decoder_tb.f"
 DEFAULT_SETTING = (8, 31)
 
 
-def build():
-    if shutil.which("verilator") is None:
-        sys.exit("FAIL: verilator not found")
-    command = ["verilator", "--binary", "--timing", "--assert", "-O2", "-Wno-fatal", "-Wno-lint", "-Wno-style",
-               "--top-module", "decoder_tb", "--Mdir", str(BUILD / "obj"), "-o", "decoder_tb"]
+def build(simulator, folder):
+    if shutil.which(simulator[0]) is None:
+        sys.exit(f"FAIL: {simulator[0]} not found")
+    folder.mkdir(parents=True, exist_ok=True)
+    command = simulator + ["--binary", "--timing", "--assert", "-O2", "-Wno-fatal", "-Wno-lint", "-Wno-style",
+                           "--top-module", "decoder_tb", "--Mdir", str(folder / "obj"), "-o", "decoder_tb"]
     command += [str(ROOT / line.strip()) for line in SOURCES.read_text().splitlines() if line.strip()]
     result = subprocess.run(command, cwd=ROOT, capture_output=True, text=True)
     if result.returncode != 0:
         print(result.stdout[-4000:])
         print(result.stderr[-4000:])
         sys.exit("FAIL: testbench does not build")
-    return BUILD / "obj" / "decoder_tb"
+    return folder / "obj" / "decoder_tb"
 
 
 def noisy_llr(word, rng, sigma, gain):
@@ -134,8 +136,8 @@ def write_case(folder, case):
             handle.write(f"{int(value)}\n")
 
 
-def run_case(binary, case):
-    folder = BUILD / "cases" / case["name"]
+def run_case(binary, case, build_folder):
+    folder = build_folder / "cases" / case["name"]
     write_case(folder, case)
     enabled = sum(1 << setting for setting in case["settings"])
     arguments = [str(binary), f"+case={folder}", f"+max_iter={case['max_iter']}",
@@ -153,11 +155,15 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--quick", action="store_true", help="only the short cases")
     parser.add_argument("--case", help="run one case by name")
+    parser.add_argument("--simulator", default="verilator",
+                        help="command that takes Verilator's options and builds the testbench")
+    parser.add_argument("--build", type=Path, default=BUILD, help="build and case folder")
     options = parser.parse_args()
 
     code = Code()
     decoder = Decoder(code)
-    binary = build()
+    folder = options.build.resolve()
+    binary = build(shlex.split(options.simulator), folder)
     failures = 0
     for case in make_cases(code, options.quick):
         if options.case and case["name"] != options.case:
@@ -165,7 +171,7 @@ def main():
         expected, pairs = expected_events(decoder, case)
         expected = expected * case.get("samples", 1)
         pairs = pairs * case.get("samples", 1)
-        result = run_case(binary, case)
+        result = run_case(binary, case, folder)
         output = result.stdout.splitlines()
         if "RESET" in output:
             output = output[output.index("RESET") + 1:]

@@ -118,3 +118,8 @@ build/irq_set/patch/patch.v: eco/irq_set/patch.v build/irq_set/patch/spare_cells
 	$(SYNTH) --top irq_set_patch --lib build/irq_set/patch/spare_cells.lib -o $@ eco/irq_set/patch.v \
 		> $(@D)/synth.log 2>&1 || { rm -f $@; tail -n 20 $(@D)/synth.log; exit 1; }
 	grep -h "FLOW-040\|PROOF-001" $(@D)/synth.log
+
+# Bench runs for make rules outside this folder: file list $(1), top $(2)
+# and plusargs $(3)
+simulator_build = $(SIMULATOR) elab -f $(1) --top $(2)
+simulator_run = $(SIMULATOR) sim -f $(1) --top $(2) $(3)

@@ -32,6 +32,11 @@ proc draw_picture {} {
     region_picture
     return
   }
+  if {$::env(PICTURE_KIND) eq "highlight"} {
+    foreach pattern $::env(PICTURE_CELLS) {
+      select -type Inst -name $pattern -highlight 0
+    }
+  }
   set height [ord::dbu_to_microns [[[ord::get_db_block] getBBox] getDY]]
   save_image -resolution [expr {$height / 900.0}] $::env(PICTURE_FILE)
 }

@@ -23,6 +23,9 @@ include flow/flow.mk
 include eco/shrink.mk
 include eco/miscorrection_irq.mk
 include eco/speed_grade.mk
+include eco/spare.mk
+include eco/metal_eco1.mk
+include eco/irq_set/bench.mk
 include flow/handoff.mk
 
 # The layout rules name the netlist by its full path.
@@ -58,26 +61,36 @@ early: views $(FLOW_RESULTS)/3_place.def
 # Sign-off of every revision from the sources
 # The base is rebuilt to GDS, the shrunk revision made from it by the ECO,
 # imm_shrink_eco1 by the interrupt ECO on that, imm_1g1 by the timing ECO
-# on imm_shrink_eco1, and the hand-off views of all written, since the
-# sign-off holds the committed views to them. Each level is signed off with
-# its own checks, and any failure fails the target. SIGNOFF_LEVELS levels
-# run side by side with SIGNOFF_JOBS jobs each: two at four jobs peak near
-# 24 GB, which leaves room for a CI run on the 48 GB machine.
-SIGNOFF_JOBS ?= 4
-SIGNOFF_LEVELS ?= 2
+# on imm_shrink_eco1, imm_spare by the spare ECO on imm_1g1 and
+# imm_metal_eco1 by the metal change on imm_spare, and the hand-off views of
+# all are written, since the sign-off holds the committed views to them.
+# Then the six levels are signed off in two rounds of three sign-off runs
+# at SIGNOFF_JOBS jobs each, the first round's own checks beside the second
+# round, and the second round's own checks last. Three runs at three jobs
+# peak near 26 GB of the machine's 47 (doc/integration.rst, Sign-off
+# schedule). Any failure fails the target.
+SIGNOFF_JOBS ?= 3
+SIGNOFF_ROUND_1 := signoff_base_run signoff_shrink_run signoff_eco1_run
+SIGNOFF_ROUND_2 := signoff_1g1_run signoff_spare_run signoff_metal_eco1_run
+SIGNOFF_OWN_1 := signoff_base_own signoff_shrink_own signoff_eco1_own
+SIGNOFF_OWN_2 := signoff_1g1_own signoff_spare_own signoff_metal_eco1_own
 
 signoff: views gds
 	status=0; \
 	$(MAKE) --no-print-directory shrink shrink_gds || status=1; \
 	$(MAKE) --no-print-directory eco1_sources synth_eco1 eco1 eco1_gds || status=1; \
 	$(MAKE) --no-print-directory 1g1 1g1_gds || status=1; \
+	$(MAKE) --no-print-directory spare spare_gds || status=1; \
+	$(MAKE) --no-print-directory metal_sources synth_metal_eco1 metal_eco1 metal_eco1_gds || status=1; \
 	$(MAKE) --no-print-directory handoff || status=1; \
-	$(MAKE) --no-print-directory -k -j$(SIGNOFF_LEVELS) signoff_base signoff_shrink signoff_eco1 signoff_1g1 \
-	  || status=1; \
+	$(MAKE) --no-print-directory -k -j3 $(SIGNOFF_ROUND_1) || status=1; \
+	$(MAKE) --no-print-directory -k -j6 $(SIGNOFF_ROUND_2) $(SIGNOFF_OWN_1) || status=1; \
+	$(MAKE) --no-print-directory -k -j3 $(SIGNOFF_OWN_2) || status=1; \
 	exit $$status
 
 # Continuous integration
-ci: code-check test xcheck bench synth equiv place check_floorplan early bench_eco1 early_eco1 bench_1g1 early_1g1
+ci: code-check test xcheck bench synth equiv place check_floorplan early bench_eco1 early_eco1 bench_1g1 early_1g1 \
+  early_spare bench_metal_eco1 early_metal_eco1
 
 clean:
 	rm -rf build/*

@@ -458,6 +458,47 @@ cycle. ``irq`` is ``|(IRQ_STATUS & IRQ_ENABLE)`` over the four bits, and
 for the other bits. Ports, clocks, resets and all other registers are as in
 the released revisions.
 
+Revision imm_metal_eco1
+~~~~~~~~~~~~~~~~~~~~~~~
+
+Revisions ``imm_1g1`` and ``imm_spare`` have the map of ``imm_shrink_eco1``.
+Revision ``imm_metal_eco1`` adds an interrupt test register, so that firmware
+can raise each interrupt without decoder traffic, and a new ID:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 14 37 37
+
+   * - offset
+     - name
+     - ``imm_shrink_eco1``, ``imm_1g1``, ``imm_spare``
+     - ``imm_metal_eco1``
+   * - 0x0000
+     - ``ID``
+     - 0x494D4D02
+     - 0x494D4D03
+   * - 0x0024
+     - ``IRQ_SET``
+     - unmapped, SLVERR
+     - WO, reads 0 with OKAY, core side. [3:0] SET, a 1 sets that
+       ``IRQ_STATUS`` bit
+
+A write to ``IRQ_SET`` with ``WSTRB[0]`` high sets each ``IRQ_STATUS`` bit (0
+to 3) whose data bit is 1, exactly as its event would, and leaves the other
+bits as they are. Bits [31:4] are ignored. With ``WSTRB[0]`` low the write
+changes nothing and returns OKAY. A read returns 0 with OKAY. ``IRQ_SET`` is a
+core-side address, so an access during a core reset returns SLVERR and has no
+effect, and the reset table below applies to it as to ``IRQ_STATUS``.
+
+The bit is set at the same ``core_clk`` edge at which a write of 1 to
+``IRQ_STATUS`` would clear it. ``irq`` still follows ``IRQ_STATUS`` and
+``IRQ_ENABLE``, so a set bit that is enabled raises ``irq`` one ``core_clk``
+edge later. ``status_error`` is the ERROR bit (bit 2) itself, so it rises
+with the bit.
+Setting a bit that is already set changes nothing. Address 0x0028 and every
+other address outside the map stay unmapped. Ports, clocks, resets and all
+other registers are as in ``imm_shrink_eco1``.
+
 Control and settings
 ~~~~~~~~~~~~~~~~~~~~
 
@@ -602,6 +643,19 @@ memory in the same cycle or overlap in time.
    * - ``IRQ_STATUS`` write of 1 and a new event of the same bit in one cycle
      - The bit stays set, so no event is lost. This holds for every bit,
        MISCORRECTION (bit 3) of revision ``imm_shrink_eco1`` included.
+   * - ``IRQ_SET`` write of 1 and a new event of the same bit in one cycle
+       (``imm_metal_eco1``)
+     - The bit is set once. Both requests set it, so neither is lost.
+   * - ``IRQ_SET`` write of 1, then a write of 1 to that ``IRQ_STATUS`` bit
+       (``imm_metal_eco1``)
+     - The bit is set by the first access and cleared by the second, so it
+       ends 0 unless a new event comes after the clear. The slave performs one
+       access at a time, so a set and a clear never meet in one cycle.
+   * - ``IRQ_SET`` write of 1 to a bit whose ``IRQ_ENABLE`` bit is 0, then a
+       write of 1 to that ``IRQ_ENABLE`` bit (``imm_metal_eco1``)
+     - The ``IRQ_STATUS`` bit is set and ``irq`` stays low. Once the enable is
+       written, ``irq`` rises at the next ``core_clk`` edge and stays high
+       until the bit is cleared or disabled.
    * - ``MISCORRECTIONS`` preset and a miscorrection event in the same core
        cycle
      - The preset wins in the counter and the increment is lost, as for any

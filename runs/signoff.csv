@@ -67,3 +67,20 @@ imm_shrink_eco1,setup_slack_ns,0.054515
 imm_shrink_eco1,synth_cells,51923
 imm_shrink_eco1,timed_endpoints,87420
 imm_shrink_eco1,wire_length_um,736775
+imm_spare,bench_cycles_per_iteration,216
+imm_spare,bench_lanes,64
+imm_spare,bench_pass_gap_cycles,1.3
+imm_spare,cell_area_um2,11258.2
+imm_spare,core_area_um2,52459.7
+imm_spare,cycles_per_iteration_at_64_lanes,216
+imm_spare,die_area_um2,54559.4
+imm_spare,excepted_endpoints,8
+imm_spare,exceptions,11
+imm_spare,hold_slack_ns,0.007252
+imm_spare,max_delays_ns,1.909
+imm_spare,period_ns,0.909
+imm_spare,power_mw,116.307
+imm_spare,setup_slack_ns,0.014481
+imm_spare,synth_cells,51923
+imm_spare,timed_endpoints,87420
+imm_spare,wire_length_um,737515

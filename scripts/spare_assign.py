@@ -8,6 +8,7 @@ from pathlib import Path
 
 SPARE = re.compile(r"^spare_g\d+_")
 LOGIC_ROLES = re.compile(r"_(nand2|nor2|inv|aoi22|oai22|xor2|buf)(_\d)?$")
+OUTPUTS = {"Y", "QN", "Q", "CON", "SN", "GCLK", "L", "H"}
 
 
 def fail(message):
@@ -62,6 +63,21 @@ def read_def(path):
     return places, masters, pin_nets
 
 
+def inverted_net(net, pin_nets, masters):
+    """The output net of the one inverter on a net, behind a chain of
+    buffers that each are the net's only load."""
+    loads = {}
+    for (inst, pin), name in pin_nets.items():
+        if inst != "PIN" and pin not in OUTPUTS:
+            loads.setdefault(name, []).append(inst)
+    while len(loads.get(net, [])) == 1 and masters[loads[net][0]].startswith("BUF"):
+        net = pin_nets[(loads[net][0], "Y")]
+    inverters = [inst for inst in loads.get(net, []) if masters[inst].startswith("INV")]
+    if len(inverters) != 1:
+        fail(f"{len(inverters)} inverters on net {net}, not one")
+    return pin_nets[(inverters[0], "Y")], inverters[0]
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--patch", required=True, help="the change's logic mapped to the spare cell types")
@@ -87,10 +103,13 @@ def main():
         if port not in ports:
             fail(f"{port} is not a port of the patch")
         bound.add(port)
-        if kind == "port":
+        if kind in ("port", "inverted"):
             net = pin_nets.get(("PIN", words[2]))
             if net is None:
                 fail(f"no net on port {words[2]}")
+            if kind == "inverted":
+                net, inst = inverted_net(net, pin_nets, masters)
+                fixed[port] = places[inst]
             start_net[port] = net
             continue
         inst = words[2]

@@ -35,7 +35,7 @@ start = "build/flow/results/asap7/imm/spare/6_final.def"
 keep = ["pins", "pin_order", "outline", "base_layers", "clock_tree"]
 
 # The change's own size, from the ECO's list (run 022): no cell added,
-# removed, resized or moved, and the 126 nets whose connections changed,
+# removed, resized or moved, and the 127 nets whose connections changed,
 # the only nets routed
 [[goal]]
 figure = "cells_added"
@@ -55,7 +55,7 @@ max = 0
 
 [[goal]]
 figure = "nets_rerouted"
-max = 126
+max = 127
 
 # hand-off views, rebuilt by make handoff
 [[rebuilt]]

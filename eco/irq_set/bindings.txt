@@ -1,6 +1,8 @@
 # Ports of eco/irq_set/patch.v and what they join in the start netlist:
 #   pin PORT INSTANCE PIN   the net on an instance's pin
 #   port PORT TOP_PORT      the net of a top-level port
+#   inverted PORT TOP_PORT  the net of the one inverter on a top-level port,
+#                           behind any buffers on it
 #   data PORT INSTANCE      the register's present data net, which the change keeps
 #   drive PORT INSTANCE     the register's data pin, which the change takes over
 pin address_n[2] u_regs.address[2]$_DFFE_PP_ QN
@@ -24,7 +26,7 @@ pin access_write_n u_regs.access_write$_DFFE_PP_ QN
 pin core_in_reset_n u_regs.core_in_reset$_SDFF_PP0_ QN
 pin axi_reset_stage_n u_axi_reset.u_sync.sync_stage2$_DFF_P_ QN
 pin core_reset_stage_n u_core_reset.u_sync.sync_stage2$_DFF_P_ QN
-port scan_mode scan_mode
+inverted scan_mode_n scan_mode
 pin core_strobe_n u_regs.core_strobe$_DFF_P_ QN
 pin core_strobe_seen_n u_regs.core_strobe_seen$_DFF_P_ QN
 pin core_target_n[0] u_regs.core_target[0]$_DFF_P_ QN

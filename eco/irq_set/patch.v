@@ -2,7 +2,10 @@
 // registers that IRQ_SET and the new ID alter, as the old next state with
 // one term set or cleared. Inputs are the start netlist's register outputs
 // (the scan flops give QN), the reset synchronizers' second stages, the
-// scan_mode port and the registers' present data nets.
+// netlist's own inverted scan_mode and the registers' present data nets.
+// The inverted scan_mode is taken inside the block, next to the register
+// slave, because a wire from the scan_mode pin would run beside the
+// core_clk root at the west edge.
 module irq_set_patch (
   input  wire [15:2] address_n,
   input  wire [2:0]  phase_n,
@@ -10,7 +13,7 @@ module irq_set_patch (
   input  wire        core_in_reset_n,
   input  wire        axi_reset_stage_n,
   input  wire        core_reset_stage_n,
-  input  wire        scan_mode,
+  input  wire        scan_mode_n,
   input  wire        core_strobe_n,
   input  wire        core_strobe_seen_n,
   input  wire [2:0]  core_target_n,
@@ -42,8 +45,8 @@ module irq_set_patch (
   wire [3:0]  write_data = ~write_data_n;
 
   // Resets as the synchronizers give them
-  wire axi_reset = axi_reset_stage_n & ~scan_mode;
-  wire core_reset = core_reset_stage_n & ~scan_mode;
+  wire axi_reset = axi_reset_stage_n & scan_mode_n;
+  wire core_reset = core_reset_stage_n & scan_mode_n;
 
   // Address decode
   wire access = phase == 3'd2;

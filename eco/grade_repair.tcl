@@ -236,10 +236,10 @@ if {$step eq "setup"} {
   # paths that still fail; 5. buffering and gate cloning. Each runs only on
   # what still fails, removes no buffer (hold buffers among them), rebuilds
   # no logic, copies no register and leaves the clock tree alone. Vt swaps
-  # come before buffering because this repair's buffering step buffers the
-  # outputs of every counter register at once: 408 buffers and 3,773 nets
-  # routed again for four endpoints 1.5 ps short (run 016, attempt 1),
-  # where a swap moves no cell and touches no wire.
+  # come before buffering because this repair's buffering step buffered
+  # 374 nets at once, most of them counter register outputs: 408 buffers
+  # and 3,773 nets routed again for four endpoints 1.5 ps short (run 016,
+  # attempt 1), where a swap moves no cell and touches no wire.
   foreach {lever sequence vt tns} [list 3 $::env(GRADE_SIZE_SEQUENCE) 0 100 \
       4 $::env(GRADE_VT_SEQUENCE) 1 100 5 $::env(GRADE_BUFFER_SEQUENCE) 1 $::env(GRADE_BUFFER_TNS)] {
     if {[worst_setup] < $margin} {

@@ -13,12 +13,18 @@ U3 concern the base's shift-mode repair, and U4 and U5 the revision
 imm_shrink_eco1. The plan for the 1.1 GHz grade (revision imm_1g1) was
 reviewed once more, from the requirements, the plan and the project as built
 at release 2.0, hunting cases where the grade breaks a budget, a limit or a
-sign-off rule: V1 to V3 held, and V4 held in part. The
+sign-off rule: V1 to V3 held, and V4 held in part. The plan for spare cells
+and a metal-only change (revisions imm_spare and imm_metal_eco1) was reviewed
+once, from the requirements, the plan and the project as built at release 3.0,
+for faults in ordinary operation, at limits and against the budgets: W1 to W4
+held as serious and W5 as minor. The
 fixes of R and S are in the design plan and the interface specification. Those
 of T are in the plan's section Shrunk revision, the integration notes, the
 constraints and the floorplan check, those of U in the plan's sections
 Scan enable in shift mode and Revision imm_shrink_eco1 and in the interface
-specification, and those of V in the plan's section Revision imm_1g1. Later
+specification, and those of V in the plan's section Revision imm_1g1, and those of W in the
+plan's section Spare cells and a metal-only change, the integration notes and
+the interface specification. Later
 changes to the architecture get the same review.
 
 Runs named ``test=...`` are testbench runs. The others are runs of the flow.
@@ -351,4 +357,57 @@ Runs named ``test=...`` are testbench runs. The others are runs of the flow.
      - Held in part: ``*`` covers any row. The project keeps one list of open
        items, ``signoff/pending``, and no ``tb/pending``.
      - the lock check in CI (``make bench_1g1``)
-
+   * - W1
+     - One SDFHx1 in each spare group adds scan flops that are in no chain,
+       so the scan shift test, which wants every scan flop of the netlist in
+       a listed chain, fails on both new revisions.
+     - high
+     - The test and the floorplan check's scan rule leave out flops named
+       ``spare_``, and the test checks that each of them has D, SI, SE and
+       its clock tied low. A functional flop left out of its chain still
+       fails the count.
+     - the scan shift test through every chain of both revisions, and its
+       broken-input cases (a spare flop on a clock net, a functional flop
+       renamed ``spare_``), runs 021 and 022
+   * - W2
+     - The router moves neighbours and clock trunks when it is given a
+       routed database (run 014 counted 256 rerouted nets for 192 routed),
+       so a goal set from the change's own nets fails, and moved wires shift
+       timing where imm_1g1 keeps +14.5 ps of setup.
+     - high
+     - The tie nets and the metal change's nets are routed in a scratch
+       session of the DEF in which every other routed net is special wiring,
+       and only their wiring is spliced back. The rerouted-net goals are the
+       change's own counts, and both modes are timed after routing.
+     - ``frozen`` and the goals in both revisions' sign-off (115 and 127
+       nets rerouted, exactly the changes' own), runs 021 and 022
+   * - W3
+     - Groups kept out of the pin channels leave logic there out of reach:
+       the read multiplexer of ``s_axi_rdata`` lies in posterior channel 1,
+       which is closed at its north end.
+     - high
+     - Each pin channel gets a group at least every 40 um along it, outside
+       the room that half of its hold buffers take at the pin edges, and the
+       largest distance from any cell to its nearest group is measured.
+     - the group table and picture of the spare ECO (18 groups in 12
+       channels, largest distance 30.5 um), run 021
+   * - W4
+     - Six sign-off runs do not fit side by side: four at three jobs beside
+       a DRC run were killed for memory (run 019), and the release target's
+       end was not shown to fit a session.
+     - high
+     - The six builds come first, then two rounds of three sign-off runs at
+       three jobs, each round's own checks beside the next round, and the
+       release run starts first in a session. The schedule is written from
+       measured memory in the integration notes.
+     - the release run's record with its exit status (open until that run)
+   * - W5
+     - The released bench expects offset 0x0024 to be unmapped, and its
+       write with all strobes would set every ``IRQ_STATUS`` bit on the
+       patched RTL.
+     - low
+     - The bench patch moves the unmapped-address probe to 0x0028 and
+       expects ID 0x494D4D03.
+     - the patched bench, which fails on the interrupt ECO's RTL and passes
+       on the patched RTL (``make bench_irq_set_unpatched``, and the
+       revision's bench in CI)

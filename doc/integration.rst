@@ -8,7 +8,7 @@ AXI4-Lite slave on its north edge. The SoC carries two, one per read channel of
 the dual-actuator drive. Each is a flat ASAP7 block with 24 SRAM macros, running
 at 1.0 GHz (``core_clk``) and 500 MHz (``axi_clk``) at the SS corner.
 
-The block is handed off in four revisions, each as a database with its GDS, LEF,
+The block is handed off in six revisions, each as a database with its GDS, LEF,
 Liberty at SS, TT and FF, netlist, SPEF, SDC, pin plan and sign-off results. The
 ports and registers are specified in the interface specification, and the design
 in the design plan.
@@ -16,7 +16,15 @@ in the design plan.
 Revisions
 ---------
 
-The chip uses revision ``imm_1g1`` for both grades: at 1.1 GHz
+From release 4.0 on, the chip's database of the block is revision
+``imm_spare`` in its base layers and revision ``imm_metal_eco1`` in its metal
+and via layers. ``imm_spare`` is ``imm_1g1`` with 115 groups of spare cells
+in empty sites, and ``imm_metal_eco1`` is ``imm_spare`` with the interrupt
+test register ``IRQ_SET`` made by rewiring spare cells; both are described
+in their own sections below. Later fixes after the base layers are frozen
+are made the same way, in metal only, on the spares that remain.
+
+Before release 4.0 the chip used revision ``imm_1g1`` for both grades: at 1.1 GHz
 (``core_clk`` 0.909 ns, ``axi_clk`` 1.818 ns) and at 1.0 GHz. It is
 ``imm_shrink_eco1`` (release 2.0, commit c8afb31, run 015), the shrunk
 revision with the miscorrection interrupt, closed at the faster clock by a
@@ -205,6 +213,98 @@ For the chip, the differences from ``imm_shrink_eco1`` are:
   above, so a chip grid sized for ``imm_shrink_eco1`` needs the margin that
   the higher current takes.
 
+
+Revisions imm_spare and imm_metal_eco1
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``imm_spare`` adds 115 spare groups to ``imm_1g1`` (design plan, section
+Spare cells and a metal-only change): 1,495 LVT cells named ``spare_gNNN_*``,
+172.7 um2 in all, each group's inputs on its own TIELO, their outputs open.
+Nothing of ``imm_1g1`` moved, and only the groups' 115 tie nets were routed.
+The spares never switch, so function, ports, pins, outline, macros, supply
+pins, scan chains, clock trees, constraints, timing, power and drop are those
+of ``imm_1g1``. The spare flops are in no chain, with D, SI, SE and the clock
+tied low. A chip-level scan or power flow that counts flops or switching
+cells should leave out cells named ``spare_``.
+
+``imm_metal_eco1`` changes only connections and wiring: 67 spare cells and
+the data pins of 11 registers were rewired, and 127 nets were routed again.
+Its cells, their places and the fill are those of ``imm_spare``, so a chip
+that has frozen ``imm_spare``'s base layers takes ``imm_metal_eco1``'s metal
+and via layers alone. What firmware sees is the interface specification's
+section Revision imm_metal_eco1:
+
+* ``ID`` reads 0x494D4D03 (0x494D4D02 in ``imm_shrink_eco1`` to
+  ``imm_spare``), so firmware can tell whether ``IRQ_SET`` is there,
+* ``IRQ_SET`` at 0x0024 is write-only, core side: a write with ``WSTRB[0]``
+  high sets each ``IRQ_STATUS`` bit 0 to 3 whose data bit is 1, as its event
+  would, and ``irq`` follows one ``core_clk`` edge later if the bit is
+  enabled. It reads 0 with OKAY, and returns SLVERR with no effect during a
+  core reset. 0x0024 was an unmapped address before, and 0x0028 still is.
+
+Ports, pins, pin plan, chain list and clock trees are those of ``imm_1g1`` in
+both revisions, and their views in ``views/imm_spare/`` and
+``views/imm_metal_eco1/`` are written at the 1.1 GHz constraints. Both
+layouts also meet the 1.0 GHz limits (run 023), so either grade uses them.
+Their figures beside ``imm_1g1``'s come from the whole sign-off runs of runs
+021 and 022 and their own checks:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 22 22 22
+
+   * - figure at 1.1 GHz
+     - ``imm_1g1`` (run 017)
+     - ``imm_spare`` (run 021)
+     - ``imm_metal_eco1`` (run 022)
+   * - setup at SS, core_clk
+     - +14.5 ps
+     - +14.5 ps
+     - +13.4 ps
+   * - hold at FF (functional and shift)
+     - +7.3 ps
+     - +7.3 ps
+     - +7.3 ps
+   * - power on the workload at TT
+     - 116.3 mW
+     - 116.3 mW
+     - 116.3 mW
+   * - static drop, VDD and VSS (limit 3%)
+     - 2.68% and 2.59%
+     - 2.68% and 2.59%
+     - 2.68% and 2.59%
+   * - the two trees apart at SS and FF
+     - 6.2 ps and 2.3 ps
+     - 6.2 ps and 2.3 ps
+     - 6.7 ps and 2.6 ps
+   * - spare cells (groups), free
+     - none
+     - 1,495 (115), all
+     - 1,495 (115), 1,428 free
+
+Spare groups stand in each pin channel and on a 20 um grid over the logic,
+and every logic cell is within 30.5 um of one (run 021). A later change
+should take the spares nearest its registers, as ``scripts/spare_assign.py``
+does, and route with every other wire held, as ``eco/held_route.tcl`` does.
+
+Sign-off schedule
+~~~~~~~~~~~~~~~~~
+
+``make signoff`` rebuilds the six revisions first, then runs the sign-off
+command on three of them at a time at three jobs each (``SIGNOFF_JOBS``):
+``imm``, ``imm_shrink`` and ``imm_shrink_eco1`` first, then ``imm_1g1``,
+``imm_spare`` and ``imm_metal_eco1`` with the first three's own checks beside
+them, then the last three's own checks. A whole run of one level takes 50 to
+70 minutes on this machine, most of it in the timing group's constrained,
+clocks and sdc checks. The memory in use was sampled every 30 s while three
+sign-off runs (at 5, 4 and 3 jobs), the own checks of both new revisions and
+a CI run shared the 47 GB machine: it peaked at 36.5 GB (runs 021 and 022).
+Three runs at three jobs with own checks beside them therefore fit, while
+four runs with a DRC run beside them did not (run 019). The scan shift
+tests now build their netlists in seconds (``tools/README.rst``), so the own
+checks of a round take minutes. The whole target is expected to take about
+three hours, and it is started first in a session, with nothing else heavy
+beside it.
 
 Pins
 ----

@@ -1179,3 +1179,167 @@ the change's lists in its master and place), run the floorplan check with the
 shrunk revision's targets and the SLVT share, the scan shift test, the clock
 report and the scan enable slew check. ``signoff/imm_1g1_at_1g0.toml`` times
 the same layout against the released limits.
+
+Spare cells and a metal-only change
+-----------------------------------
+
+The chip freezes its base layers (cells, their places and the fill) before
+its metal layers, so a late fix must be made by rewiring cells that are
+already there. Two revisions give the block that ability and use it once.
+``imm_spare`` is ``imm_1g1`` with groups of unused cells placed into empty
+sites of its routed database, and its base layers are the chip's from
+release 4.0 on. ``imm_metal_eco1`` is ``imm_spare`` with the interrupt test
+register ``IRQ_SET`` and ID 0x494D4D03 made in metal and via layers only.
+Both are held to the 1.1 GHz grade's limits, and both layouts also meet the
+1.0 GHz limits, since the chip uses one layout for both grades.
+
+Spare groups
+~~~~~~~~~~~~
+
+A group is 13 LVT cells with their own tie cells. Fractional drives stay
+barred, as in the flow, because their pins are hard to reach.
+
+=========================  =====  ==========================================
+cell                       count  use in a change
+=========================  =====  ==========================================
+NAND2x1, NOR2x1            2 each any small function, with the inverters
+INVx2                      2      polarity, or a small buffer pair
+AOI22x1, OAI22x1           1 each a two-input mux or an and-or term
+XOR2x1                     1      a bit flip or a compare
+BUFx4f                     1      a long wire or a fanout split
+SDFHx1                     1      a new register bit, the design's own flop
+TIELOx1, TIEHIx1           1 each the tie-off, and a constant for a change
+=========================  =====  ==========================================
+
+The cells are 5.562 um of one row (1.50 um2). Every input of a group is on its
+TIELO, so every output is static and nothing toggles. Outputs are open, and
+the TIEHI drives nothing until a change needs a 1. The spare flop's D, SI, SE
+and clock pins are on the TIELO as well, so the clock tree does not change.
+The spare flops are in no scan chain, so the scan shift test and the
+floorplan check's scan rule leave out flops named ``spare_`` and the test
+checks that each of them has those four pins tied low. Names are
+``spare_gNNN_ROLE``, so the ``[frozen]`` exception and the metal change find
+the cells by pattern.
+
+The sites come from ``scripts/spare_sites.py`` on ``imm_1g1``'s final DEF.
+Fill counts as free, while every other cell, each macro and its 1.08 um halo
+are kept clear. The pin channels come first. A channel is a gap of 2 to 25 um
+between two macros side by side into which at least one of them turns its
+pins. Each channel gets groups evenly along it, at most 40 um apart, between
+the rooms of the hold buffers at its pin edges. A room is the distance from
+the pin edge within which half of the channel's hold buffers stand (1.5 to
+3.7 um), because the buffers spread over the whole channel. Then each 20 um
+tile of the core that holds logic gets a group at the area-weighted centre of
+its logic, unless a channel group already stands in it. A group takes one row
+where a free run is long enough, or else two or three rows stacked, split
+between cells. The router met the first pilot's flop under a signal wire on
+M2 and left two shorts there, so a cell with M2 shapes (SDFHx1, XOR2x1) never
+stands under a signal wire on M2, and sites under less M2 wiring are
+preferred.
+
+The result is 115 groups, 18 of them in the twelve pin channels, with 1,495
+cells and 172.7 um2. The function's utilization stays 47.1%, and the spares
+add 0.33% of the core. The largest Manhattan distance from a logic cell to
+its nearest group is 30.5 um, 1,629 of the 70,617 logic cells are farther
+than 20 um and 272 farther than 25 um (run 021). That is more groups than the
+80 to 90 first estimated, because every tile that holds logic, even a few
+isolated buffers at the east edge, gets one, which keeps the reach near the
+20 um pitch.
+
+The pitch follows from what a spare gate adds to a path. The pilot measured
+it at the slow corner on placement parasitics (``make spare_reach``, run
+020), with a spare gate of one group driving one logic input at a distance:
+
+=========  ==========  =========  ===========  ==========
+distance   spare gate  wire load  gate delay   wire delay
+=========  ==========  =========  ===========  ==========
+10 um      NAND2x1     2.3 fF     34.8 ps      0.5 ps
+20 um      NAND2x1     4.1 fF     43.3 ps      1.7 ps
+40 um      NOR2x1      7.6 fF     78.8 ps      5.7 ps
+80 um      NOR2x1      14.4 fF    131.5 ps     20.1 ps
+=========  ==========  =========  ===========  ==========
+
+The wire itself costs little. Its load slows the weak spare gate, and the
+slow edge slows the next gate too. With a 20 um pitch a change's gate sits
+at most about 20 um from its loads, which costs about 45 ps a stage, against
+the hundreds of picoseconds that the changed paths below have to spare. A
+pitch of 40 um would double that and make a chain of three spare gates cost
+about a quarter of a nanosecond.
+
+The groups go into ``imm_1g1``'s routed database in ``make spare``. No start
+cell moves. Fill is taken out only where a group stands, and put back around
+it. The router reroutes neighbours and clock trunks when it is given a routed
+database, so ``eco/held_route.tcl`` routes the tie nets in a scratch session
+of the DEF in which every other routed net has become special wiring, and
+``scripts/splice_def.py`` takes only the tie nets' wiring back into the
+revision's DEF. The sign-off then counts exactly the 115 tie nets as
+rerouted, and both modes are timed at SS and FF after routing, clock nets
+included.
+
+Metal-only change
+~~~~~~~~~~~~~~~~~
+
+The change is a patch of the RTL on top of the interrupt ECO's patch
+(``eco/irq_set/rtl.patch``). ``IRQ_SET`` takes the free code 7 of the
+core-side target, so no register bit is added. A write to it clears the read
+data as an error response does, which keeps the 32 read data registers as
+they were, so that only eleven registers change their next state:
+``irq_status[3:0]``, ``core_target[2:0]``, ``core_strobe``, ``s_axi_bresp[1]``,
+``s_axi_rresp[1]`` and ``s_axi_rdata[0]``. ``scripts/changed_registers.py``
+finds them by simulating ``imm_spare``'s netlist and the synthesis of the
+patched RTL on shared random values of every register, memory and port, and
+the change stops unless they are exactly the registers that the patch takes
+over.
+
+Each of these registers keeps its present data net, and the change adds one
+term to it. ``eco/irq_set/patch.v`` gives the terms over the start netlist's
+register outputs (the scan flops give QN), the reset synchronizers' second
+stages and the netlist's own inverted ``scan_mode``, taken next to the
+register slave, because a wire from the ``scan_mode`` pin runs beside the
+``core_clk`` root and delayed the whole tree by 5.5 ps in a first build (run
+022):
+
+===============================  ============================================
+registers                        new next state
+===============================  ============================================
+``irq_status[i]``                old, or set by a core pulse of target 7 with
+                                 ``WSTRB[0]`` and data bit i, outside a core
+                                 reset
+``core_target[2:0]``             old, or 7 at offset 0x24 outside an AXI reset
+``core_strobe``                  old, or a write to 0x0024 outside both resets
+``s_axi_bresp[1]``,              old, but 0 for an access to 0x0024 outside
+``s_axi_rresp[1]``               both resets (OKAY)
+``s_axi_rdata[0]``               old, or 1 for a read of 0x0000 outside an AXI
+                                 reset (the ID's new bit)
+===============================  ============================================
+
+Synthesis maps the patch onto the groups' logic cell types alone, which gave
+67 cells (25 NAND2x1, 24 NOR2x1 and 18 INVx2). ``scripts/spare_assign.py``
+finds each cell's wanted place as the mean of what it joins, settled over
+the patch, and gives the cells their spares one by one, the cells nearest to
+fixed points first, each the nearest free spare of its type.
+``eco/metal_logic.tcl`` then rewires the spares and the eleven data pins by
+query. Nothing is placed, moved, resized or removed, the fill is untouched,
+and no legalization, sizing or Vt step runs. The nets whose connections
+changed are routed with every other wire held, as for the tie nets. A timing
+miss could be mended only with nearer spares or spare buffers on the wire.
+
+The changed paths and what the grade leaves for them:
+
+==========================================================  =============
+path                                                        budget
+==========================================================  =============
+AXI write data and target into IRQ_STATUS (less 50 ps)      859 ps
+events into IRQ_STATUS through the set term (less 30 ps)    879 ps
+IRQ_STATUS to the AXI read data (less 80 ps)                829 ps
+ID and IRQ_SET read-out and decode on axi_clk (less 60 ps)  1,758 ps
+==========================================================  =============
+
+Both revisions are judged with the grade's limits file. ``imm_spare``'s
+``frozen`` table starts from ``imm_1g1``'s final database and keeps pins, pin
+order, outline, placement, logic and the clock tree, with the spare cells
+excepted. ``imm_metal_eco1``'s starts from ``imm_spare``'s and keeps pins,
+pin order, outline, base layers and the clock tree. Equivalence proves
+``imm_spare`` equal to the interrupt ECO's synthesis, since no spare drives
+anything, and ``imm_metal_eco1`` equal to the synthesis of the twice-patched
+RTL.

@@ -18,3 +18,7 @@ run,date,commit,stage reached,setup WNS core_clk ps,setup WNS axi_clk ps,setup T
 017,2026-12-22,3e41ee5 / b996b46 (ECO built in the working tree; make 1g1 at b996b46 gives the same DEF),"timing ECO of revision imm_1g1 (make 1g1, third setup attempt), whole sign-off run (all passed but record, before the figures were recorded), own checks, views, DRC draws of seeds 2 and 3","+14.5 (func SS, 0.909 ns); fastest period 894.5 ps","+216.3 (func SS, 1.818 ns)",0,+7.3 (FF),none (incremental route of the changed cells' nets),0 (router); DRC 0 judged markers,52460,47.1 (routed),"70617 routed standard cells (38 resized, 1 added, 15 moved)",runs/017_grade_eco.rst
 018,2026-12-22,b996b46 (layout of run 017),imm_1g1 layout timed against the released 1.0 GHz limits (timing group; all timing checks pass),"+105.5 (func SS, 1.0 ns)","+290.2 (func SS, 2.0 ns)",0,+7.3 (FF),n/a,n/a,52460,47.1 (routed),70617 routed standard cells,runs/018_grade_at_1g0.rst
 019,2026-12-22,"79ca3a7 (clean make signoff with --release; release 3.0)","clean-checkout make signoff of imm, imm_shrink, imm_shrink_eco1 and imm_1g1 at the release bars (SIGNOFF PASS on all four); own checks of imm, imm_shrink and (by hand on the same build) imm_1g1 pass",+72.4 / +72.4 / +54.5 / +14.5 at 0.909 ns (func SS),+290.1 / +290.1 / +290.7 / +216.3 (func SS),0,+8.0 / +8.0 / +8.1 / +7.3 (FF),none (rebuilt; final DEFs as in runs 015 and 017),0 (router); DRC 0 judged markers (all four),55262 / 52460 / 52460 / 52460,44.7 / 47.1 / 47.1 / 47.1 (routed),70610 / 70610 / 70616 / 70617 routed standard cells,runs/019_release_3_0.rst
+020,2026-12-22,"7c23534 to 6037de0 (working tree)","pilot of two spare groups on imm_1g1: tie nets routed with every other net held; timing, equiv, rtl, structure, frozen, placement and routing checks (all pass); a spare gate's delay over 10 to 80 um",+14.5 (func SS),+216.3 (func SS),0,+7.3 (FF),none (held route of 2 tie nets),0 (router; 2 shorts in the first build),52460,47.1 (routed),"70617 routed function cells, 26 spare cells",runs/020_spare_pilot.rst
+021,2026-12-22,"6404bc0 (layout built in the working tree from the same scripts)","revision imm_spare (make spare): 115 spare groups; whole sign-off run with --record (SIGNOFF PASS, 30 passed), own checks pass",+14.5 (func SS),+215.7 (func SS),0,+7.3 (FF),none (held route of the 115 tie nets),0 (router); DRC 0 judged markers,52460,47.1 (routed; spares apart),"70617 routed function cells and 1495 spare cells",runs/021_spare_eco.rst
+022,2026-12-23,"5d84c55 (layout rebuilt in the working tree from the same files; first build from b31116e)","revision imm_metal_eco1 (make metal_eco1): IRQ_SET and ID 0x494D4D03 on 67 spares, 127 nets; whole sign-off run with --record (SIGNOFF PASS, 30 passed), own checks pass; DRC draws of seeds 2 and 3",+13.4 (func SS),+155.0 (func SS),0,+7.3 (FF),none (held route of the 127 changed nets),0 (router); DRC 0 judged markers,52460,47.1 (routed; spares apart),"70617 routed function cells and 1495 spare cells, 67 in use",runs/022_metal_eco.rst
+023,2026-12-23,"6404bc0 / 5d84c55 (layouts of runs 021 and 022)",imm_spare and imm_metal_eco1 layouts timed against the released 1.0 GHz limits (timing group; all timing checks pass),+105.5 / +104.4 (func SS),+290.2 / +282.6 (func SS),0,+7.3 (FF),n/a,n/a,52460,47.1 (routed),70617 routed function cells and 1495 spare cells,runs/023_spare_metal_at_1g0.rst

@@ -33,6 +33,23 @@ imm_1g1,setup_slack_ns,0.014482
 imm_1g1,synth_cells,51923
 imm_1g1,timed_endpoints,87420
 imm_1g1,wire_length_um,736805
+imm_metal_eco1,bench_cycles_per_iteration,216
+imm_metal_eco1,bench_lanes,64
+imm_metal_eco1,bench_pass_gap_cycles,1.3
+imm_metal_eco1,cell_area_um2,11258.2
+imm_metal_eco1,core_area_um2,52459.7
+imm_metal_eco1,cycles_per_iteration_at_64_lanes,216
+imm_metal_eco1,die_area_um2,54559.4
+imm_metal_eco1,excepted_endpoints,8
+imm_metal_eco1,exceptions,11
+imm_metal_eco1,hold_slack_ns,0.007251
+imm_metal_eco1,max_delays_ns,1.909
+imm_metal_eco1,period_ns,0.909
+imm_metal_eco1,power_mw,116.311
+imm_metal_eco1,setup_slack_ns,0.013355
+imm_metal_eco1,synth_cells,51917
+imm_metal_eco1,timed_endpoints,87420
+imm_metal_eco1,wire_length_um,739397
 imm_shrink,bench_cycles_per_iteration,216
 imm_shrink,bench_lanes,64
 imm_shrink,bench_pass_gap_cycles,1.3

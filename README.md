@@ -10,25 +10,64 @@ extrapolate the sector failure rate. The block is flat, in ASAP7, with 24 SRAM
 macros, and runs at 1.0 GHz (core) and 500 MHz (AXI) at the SS corner, or
 in its 1.1 GHz grade at 1.1 GHz and 550 MHz.
 
-It is handed off in four revisions. The base (`imm`) is the block as signed
+It is handed off in six revisions. The base (`imm`) is the block as signed
 off at RTL freeze. The shrunk revision (`imm_shrink`) is the base with 16.848 um
 cut off its east edge for the neighbouring block, made by an ECO on the routed
 base database. Revision `imm_shrink_eco1` adds the miscorrection interrupt to
 `imm_shrink` by a functional ECO on its routed database. Revision `imm_1g1`
 is `imm_shrink_eco1` closed at 1.1 GHz by a timing ECO on its routed
-database, and meets the 1.0 GHz limits too. The chip uses `imm_1g1` for both
-grades.
+database, and meets the 1.0 GHz limits too. Revision `imm_spare` is
+`imm_1g1` with 115 groups of spare cells in empty sites, and revision
+`imm_metal_eco1` adds the interrupt test register `IRQ_SET` and ID
+0x494D4D03 to it in metal and via layers only, by rewiring spare cells. From
+release 4.0 on, the chip's database is `imm_spare` in its base layers and
+`imm_metal_eco1` in its metal layers, for both grades.
 
 ![Shrunk revision, routed (run 013, release 1.2): the 24 macros and the logic
 between them; the base, 16.848 um wider, is in
 runs/images/005_final.png](runs/images/013_final.png)
 
 The design is described in `doc/plan.rst` (with the shrunk revision, the
-interrupt ECO and the 1.1 GHz grade in their own sections), its ports and registers in `doc/interface.rst`, the
+interrupt ECO, the 1.1 GHz grade, the spare cells and the metal-only change
+in their own sections), its ports and registers in `doc/interface.rst`, the
 review of the plan in `doc/design_review.rst`, and what the chip must do around
 the block in the integration notes, `doc/integration.rst`.
 
-## Status: release 3.0
+## Status: release 3.0; imm_spare and imm_metal_eco1 signed off, release 4.0 open
+
+Revisions `imm_spare` and `imm_metal_eco1` each gave SIGNOFF PASS in a whole
+run of the sign-off command with `--record` (30 passed each, runs 021 and
+022), their own checks pass, and both layouts meet the 1.0 GHz limits (run
+023). Their figures come from those runs, on the builds of commits 6404bc0
+and 5d84c55; their results are in `views/imm_spare/signoff.rst` and
+`views/imm_metal_eco1/signoff.rst`. Release 4.0 is not made yet: it needs a clean-checkout
+`make signoff` of all six levels with `--release`, ended with its exit
+status recorded, which is scheduled as the first run of a session
+(`doc/integration.rst`, Sign-off schedule). Until then the chip's released
+database is `imm_1g1` of release 3.0.
+
+`imm_spare` (`make spare`, runs 020 and 021) places 115 groups of 13 LVT
+spare cells (1,495 cells, 172.7 um2) into empty sites of `imm_1g1`'s routed
+database: one at least every 40 um along each of the twelve macro pin
+channels and one in each 20 um tile that holds logic, so that every logic
+cell is within 30.5 um of a group. Each group's inputs are on its own TIELO
+and its flop's clock is tied low, as the pilot showed the sign-off accepts.
+No start cell moved, fill changed only where a group stands, and the 115
+tie nets were routed with every other net held as special wiring, so the
+sign-off counts exactly those 115 nets rerouted and timing, power and drop
+are `imm_1g1`'s.
+
+`imm_metal_eco1` (`make metal_eco1`, run 022) makes `IRQ_SET` and the new ID
+on `imm_spare` by rewiring 67 spare cells and the data pins of the 11
+registers whose next state the change alters, which a simulation of the
+start netlist against the new synthesis finds. Nothing is placed, moved or
+resized, the fill is untouched (`frozen` keeps the base layers), the 127
+changed nets were routed with every other wire held, and equivalence proves
+the netlist equal to the twice-patched RTL's synthesis. The worst changed
+path keeps +149.7 ps at SS on the sign-off's parasitics. A first build took
+`scan_mode` from its pin, whose new wire delayed the whole core_clk tree by
+5.5 ps; the rebuilt change takes it inside the block and keeps the tree's
+insertion (run 022).
 
 Release 3.0 is commit 79ca3a7: the sources, patches, scripts, views,
 configurations, pending list and recorded figures that the release runs
@@ -82,6 +121,20 @@ times both modes.
 
 Closed:
 
+- `imm_spare` and `imm_metal_eco1` (runs 020 to 023): SIGNOFF PASS in whole
+  runs with `--record` against the 1.1 GHz grade's limits; `frozen` keeps
+  `imm_1g1`'s pins, pin order, outline, placement, logic and clock tree with
+  only the spares excepted, and `imm_spare`'s pins, pin order, outline, base
+  layers and clock tree; the goals hold each change's size (1,380 cells
+  added as the command counts them and 115 nets rerouted; nothing added,
+  removed, resized or moved and 127 nets rerouted); 0 router violations; the
+  IRQ_SET bench fails on the interrupt ECO's RTL and passes on the patched
+  RTL, with no mutant surviving in the register slave; the own checks
+  (comparison with the start, pins and pin plan on all four edges, chain
+  list, floorplan with the spares apart, scan shift test with the spare
+  flops checked tied low, clock report, scan enable slew) pass and each was
+  seen to fail on broken inputs; the timing group passes at the 1.0 GHz
+  limits; views written and committed.
 - Every check of the sign-off command on all four revisions, at the release
   bars (run 019; the first three also in runs 013 and 015). Shift-mode hold is +23.3, +15.1 and +8.0 ps at SS, TT and FF on
   both, and the worst slew of the block is 0.2335 ns at SS, on a hold buffer.
@@ -128,6 +181,9 @@ Closed:
 
 Open:
 
+- Release 4.0: the clean-checkout `make signoff` of all six levels with
+  `--release` and its exit status. The release runs of `imm_spare` and
+  `imm_metal_eco1` have not run yet.
 - Six survivors of the further mutant draws change nothing that a port or a
   stated rule shows, and stay listed with the reason in run 012 (one of them
   is an equivalent mutant that the command did not prove). The further DRC
@@ -138,13 +194,35 @@ Open:
 
 The first clean-checkout `make signoff` of three levels (e01d99e, run
 014) was killed for lack of memory on `imm_shrink_eco1` while a CI run
-shared the machine. `make signoff` now runs `SIGNOFF_LEVELS` levels side by
-side (2 unless set) at `SIGNOFF_JOBS` jobs each (4 unless set), which leaves
-room for a CI run. Run 019 ran 2 levels of 5 jobs, with a CI run beside
-its first two levels (at most 32 GB in use of 47); an attempt at 4 levels
-of 3 jobs lost two of its runs to the out-of-memory killer.
+shared the machine, and in run 019 an attempt at four levels of 3 jobs lost
+two of its runs to the out-of-memory killer. `make signoff` now runs the
+sign-off command on three levels at a time at `SIGNOFF_JOBS` jobs each (3
+unless set), the first round's own checks beside the second round; three
+sign-off runs, two levels' own checks and a CI run peaked at 36.5 GB of 47
+(runs 021 and 022).
 
 Known weaknesses, listed with their runs:
+
+- The spare site search gave 115 groups where the plan estimated 80 to 90,
+  since every 20 um tile that holds any logic gets one; the largest distance
+  from a logic cell to its nearest group is 30.5 um, not 20, where a tile's
+  free sites lay at its edge (run 021).
+- A spare gate 20 um from its load costs about 45 ps at SS, twice the plan's
+  estimate, mostly in the weak gate's own delay (run 020). The metal change's
+  longest spare connection is 73.1 um, and its worst changed path keeps
+  +149.7 ps (run 022). Its new wires cost the block's worst counter path
+  1.1 ps (+13.4 ps against +14.5 in `imm_spare`).
+- The metal change's patch is written by hand as terms on the registers'
+  present data (`eco/irq_set/patch.v`); a simulation checks that it alters
+  exactly the eleven registers that the new synthesis alters and that none
+  differs afterwards, and the sign-off's equivalence proves it, but the
+  terms themselves are not derived by a tool (run 022).
+- The IRQ_SET bench was not run at gate level with its new tests beyond the
+  sign-off's `gatesim`, and no test drives both resets at once during
+  IRQ_SET traffic (run 022).
+- The pilot's build folder was rebuilt with the final site search after its
+  sign-off runs, so it no longer holds the layout that they judged (run
+  020).
 
 - In `imm_1g1`, the worst setup path at SS keeps +14.5 ps at 0.909 ns
   (`miscorrection_event` to `MISCORRECTIONS` bit 11), and hold at FF is
@@ -219,31 +297,35 @@ Those of `imm_1g1` are against its own limits (the specification's at
 1.1 GHz), from its whole sign-off run and own checks in run 017 and the
 timing run at the 1.0 GHz limits in run 018; run 019, the clean-checkout
 `make signoff` of release 3.0 at the release bars, rebuilt all four layouts
-to the same final DEFs and its own checks gave the same figures. All runs are in `runs/runs.csv`.
+to the same final DEFs and its own checks gave the same figures. Those of
+`imm_spare` and `imm_metal_eco1` are against the grade's limits too, from
+their whole sign-off runs with `--record` and own checks (runs 021 and 022)
+and their timing runs at the 1.0 GHz limits (run 023). All runs are in
+`runs/runs.csv`.
 
-| target (specification) | base (`imm`) | `imm_shrink` | `imm_shrink_eco1` | `imm_1g1` (1.1 GHz grade) | source |
-|---|---|---|---|---|---|
-| core_clk 1.0 GHz at SS, setup | WNS +72.4 ps, TNS 0 | WNS +72.4 ps, TNS 0 | WNS +54.5 ps, TNS 0 (run 014) | at 0.909 ns WNS +14.5 ps, TNS 0; fastest period reached 0.8945 ns; at 1.0 ns +105.5 ps (run 018) | sign-off, run 013 (`runs/013_worst_paths_imm.txt`) |
-| axi_clk 500 MHz at SS, setup | WNS +290.1 ps, TNS 0 | WNS +290.1 ps, TNS 0 | WNS +290.7 ps, TNS 0 (run 014) | at 1.818 ns WNS +216.3 ps, TNS 0; at 2.0 ns +290.2 ps (run 018) | sign-off, run 013 |
-| hold at every corner, functional mode | +23.3 ps at SS, +15.1 at TT, +8.0 at FF | the same | +23.3 ps at SS, +15.1 at TT, +8.1 at FF (run 014) | +22.8 ps at SS, +11.8 at TT, +7.3 at FF | sign-off, run 013 |
-| scan shift at 100 MHz | setup +4.79 ns at SS; hold +23.3 ps at SS, +15.1 at TT, +8.0 at FF | the same | the same as functional hold; setup +4.79 ns (run 014) | setup +4.79 ns at SS; hold as functional | sign-off, run 013 |
-| routing on M2 to M7, clean | 0 router violations | 0 router violations; 7 nets rerouted by the ECO | 0 router violations; 256 nets rerouted by the ECO (run 014) | 0 router violations; 149 nets rerouted by the ECO | sign-off, run 013 |
-| DRC and LVS | DRC 0 markers in the judged rules; LVS pass | the same | the same (run 014) | DRC 0 markers in the judged rules, also in the draws of seeds 2 and 3; LVS pass | sign-off, run 013 |
-| static IR drop at most 3% per rail | VDD 2.43%, VSS 2.36% | VDD 2.43%, VSS 2.35% | VDD 2.43%, VSS 2.35% (run 014) | VDD 2.68%, VSS 2.59% at 1.1 GHz | sign-off, run 013 |
-| power (workload, TT) | 105.8 mW, of which macros 71.0 (70 specified) and clock 8.5 | 105.8 mW | 105.8 mW (run 014) | 116.3 mW at 1.1 GHz, of which macros 78.1 (77 specified) and clock 9.3 | sign-off, run 013 |
-| clock trees within 30 ps of each other | 5.6 ps apart at SS, 2.0 at FF | the same | 6.3 ps apart at SS, 2.4 at FF (run 014) | 6.2 ps apart at SS, 2.3 at FF | `make clock_report`, `make shrink_clock_report`, run 013 |
-| clock skew and insertion (SS) | core_clk registers: skew 21.9 ps, mean 297.3 ps; axi_clk: 5.4 ps, 302.9 ps | the same | core_clk registers: skew 26.2 ps, mean 297.3 ps; axi_clk: 5.9 ps, 303.5 ps (run 014) | core_clk registers: skew 26.3 ps, mean 297.3 ps; axi_clk: 5.9 ps, 303.5 ps | clock reports, run 013 |
-| slew at most 0.32 ns | worst 0.2335 ns (`hold8068/Y`); scan enable tree 0.213 ns on the flow's extraction (own bar 0.304) | the same | worst 0.267 ns (`eco1_cell058648/A1`); scan enable tree 0.213 ns (run 014) | worst 0.267 ns, the same pin; scan enable tree 0.213 ns | sign-off and `make scan_enable_slew`, run 013 |
-| about 50,000 instances (estimate) | 51,884 synthesized; 70,610 standard cells routed (taps and fill aside) | the same netlist; 70,610 routed | 51,947 synthesized from the patched RTL; 70,616 routed (run 014) | the same netlist as `imm_shrink_eco1`; 70,617 routed | sign-off, run 013 |
-| outline about 2:1, 42% utilization at freeze | 336.582 x 170.640 um; 42.2% at the floorplan, 44.7% routed | 319.734 x 170.640 um (5.006% narrower); 47.1% | as `imm_shrink`; 47.1% (run 014) | as `imm_shrink`; 47.1% | floorplan checks, runs 005, 009 and 013 |
-| outline change: north, south and west pins unchanged, east pins in order and spacing |  | 0 differences on 604 pins; 4 east pins moved 16.848 um, same layer, y and 0.768 um spacing; south order unchanged | all 610 pins as in `imm_shrink` (run 014) | all 610 pins and the pin plan as in `imm_shrink_eco1` | `frozen` (sign-off) and `make shrink_checks`, run 013 |
-| outline change: netlist equivalent, only the eastern fifth changes |  | logic 0 changes; 1 cell moved, 0 added, 7 nets rerouted; 0 instances west of 269.265 um changed | ECO: 55 cells added, 49 removed, 0 start cells moved; equivalent to the patched RTL's synthesis (run 014) | ECO: 38 cells resized, 1 added, 15 moved, 0 removed; equivalent to the patched RTL's synthesis | `frozen`, `equiv` and `make shrink_checks`, run 013 |
-| SLVT at most 32% of instances | 0.6% routed | 0.6% | 0.6% (run 014) | 0.64% (443 of 69,518 core cells) | floorplan checks, run 013 |
-| 216 cycles per iteration at 64 lanes | 216.0 (pass gap 1.3 cycles) | the same RTL | 216.0 (run 014) | 216.0 at 0.909 ns | bench, run 013 |
-| coverage 90% of lines and branches | lines 99.2%, branches 97.1% | the same | lines 99.2%, branches 97.3% (run 014) | lines 99.2%, branches 97.3% | sign-off, run 013 |
-| mutants caught (85% all, 70% control) | 30 of 30, 19 of 20 (main bench alone: 96.7%, 90%) | the same | 30 of 30, 19 of 20 on the patched RTL (run 014) | 30 of 30, 19 of 20 | sign-off, runs 006 and 013; further draws in run 012 |
-| scan: 8 chains within 5% | 7 x 2,046 and 2,047 flops, one lockup latch; shift test passes | shift test passes | 7 x 2,046 and 2,049 flops; shift test passes (run 014) | chains as `imm_shrink_eco1`'s; shift test passes | `make scan_test`, `make shrink_scan_test`, run 013 |
-| hand-off views | LEF, Liberty SS/TT/FF within 0.6 ps of the block, SPEF, SDC, pin plan | the same | the same, within 0.5 ps (run 014) | the same, within 0.5 ps | `make handoff`, runs 008 and 013 |
+| target (specification) | base (`imm`) | `imm_shrink` | `imm_shrink_eco1` | `imm_1g1` (1.1 GHz grade) | `imm_spare` | `imm_metal_eco1` | source |
+|---|---|---|---|---|---|---|---|
+| core_clk 1.0 GHz at SS, setup | WNS +72.4 ps, TNS 0 | WNS +72.4 ps, TNS 0 | WNS +54.5 ps, TNS 0 (run 014) | at 0.909 ns WNS +14.5 ps, TNS 0; fastest period reached 0.8945 ns; at 1.0 ns +105.5 ps (run 018) | at 0.909 ns WNS +14.5 ps, TNS 0; at 1.0 ns +105.5 ps (run 023) | at 0.909 ns WNS +13.4 ps, TNS 0; at 1.0 ns +104.4 ps (run 023) | sign-off, run 013 (`runs/013_worst_paths_imm.txt`) |
+| axi_clk 500 MHz at SS, setup | WNS +290.1 ps, TNS 0 | WNS +290.1 ps, TNS 0 | WNS +290.7 ps, TNS 0 (run 014) | at 1.818 ns WNS +216.3 ps, TNS 0; at 2.0 ns +290.2 ps (run 018) | at 1.818 ns WNS +215.7 ps, TNS 0; at 2.0 ns +290.2 ps (run 023) | at 1.818 ns WNS +155.0 ps (the new ID path), TNS 0; at 2.0 ns +282.6 ps (run 023) | sign-off, run 013 |
+| hold at every corner, functional mode | +23.3 ps at SS, +15.1 at TT, +8.0 at FF | the same | +23.3 ps at SS, +15.1 at TT, +8.1 at FF (run 014) | +22.8 ps at SS, +11.8 at TT, +7.3 at FF | +22.8 ps at SS, +11.8 at TT, +7.3 at FF | +22.8 ps at SS, +11.8 at TT, +7.3 at FF | sign-off, run 013 |
+| scan shift at 100 MHz | setup +4.79 ns at SS; hold +23.3 ps at SS, +15.1 at TT, +8.0 at FF | the same | the same as functional hold; setup +4.79 ns (run 014) | setup +4.79 ns at SS; hold as functional | setup +4.79 ns at SS; hold as functional | setup +4.79 ns at SS; hold as functional | sign-off, run 013 |
+| routing on M2 to M7, clean | 0 router violations | 0 router violations; 7 nets rerouted by the ECO | 0 router violations; 256 nets rerouted by the ECO (run 014) | 0 router violations; 149 nets rerouted by the ECO | 0 router violations; 115 tie nets routed, the only nets rerouted | 0 router violations; 127 nets rerouted, those whose connections changed | sign-off, run 013 |
+| DRC and LVS | DRC 0 markers in the judged rules; LVS pass | the same | the same (run 014) | DRC 0 markers in the judged rules, also in the draws of seeds 2 and 3; LVS pass | DRC 0 markers in the judged rules; LVS pass | DRC 0 markers in the judged rules, also in the draws of seeds 2 and 3; LVS pass | sign-off, run 013 |
+| static IR drop at most 3% per rail | VDD 2.43%, VSS 2.36% | VDD 2.43%, VSS 2.35% | VDD 2.43%, VSS 2.35% (run 014) | VDD 2.68%, VSS 2.59% at 1.1 GHz | VDD 2.68%, VSS 2.59% at 1.1 GHz | VDD 2.68%, VSS 2.59% at 1.1 GHz | sign-off, run 013 |
+| power (workload, TT) | 105.8 mW, of which macros 71.0 (70 specified) and clock 8.5 | 105.8 mW | 105.8 mW (run 014) | 116.3 mW at 1.1 GHz, of which macros 78.1 (77 specified) and clock 9.3 | 116.3 mW at 1.1 GHz | 116.3 mW at 1.1 GHz | sign-off, run 013 |
+| clock trees within 30 ps of each other | 5.6 ps apart at SS, 2.0 at FF | the same | 6.3 ps apart at SS, 2.4 at FF (run 014) | 6.2 ps apart at SS, 2.3 at FF | 6.2 ps apart at SS, 2.3 at FF | 6.7 ps apart at SS, 2.6 at FF | `make clock_report`, `make shrink_clock_report`, run 013 |
+| clock skew and insertion (SS) | core_clk registers: skew 21.9 ps, mean 297.3 ps; axi_clk: 5.4 ps, 302.9 ps | the same | core_clk registers: skew 26.2 ps, mean 297.3 ps; axi_clk: 5.9 ps, 303.5 ps (run 014) | core_clk registers: skew 26.3 ps, mean 297.3 ps; axi_clk: 5.9 ps, 303.5 ps | core_clk registers: skew 26.3 ps, mean 297.3 ps; axi_clk: 5.9 ps, 303.5 ps | core_clk registers: skew 26.8 ps, mean 297.3 ps; axi_clk: 5.4 ps, 304.0 ps | clock reports, run 013 |
+| slew at most 0.32 ns | worst 0.2335 ns (`hold8068/Y`); scan enable tree 0.213 ns on the flow's extraction (own bar 0.304) | the same | worst 0.267 ns (`eco1_cell058648/A1`); scan enable tree 0.213 ns (run 014) | worst 0.267 ns, the same pin; scan enable tree 0.213 ns | worst 0.267 ns, the same pin; scan enable tree 0.213 ns | worst 0.267 ns, the same pin; scan enable tree 0.213 ns | sign-off and `make scan_enable_slew`, run 013 |
+| about 50,000 instances (estimate) | 51,884 synthesized; 70,610 standard cells routed (taps and fill aside) | the same netlist; 70,610 routed | 51,947 synthesized from the patched RTL; 70,616 routed (run 014) | the same netlist as `imm_shrink_eco1`; 70,617 routed | the same netlist as `imm_1g1`; 70,617 routed and 1,495 spare cells | 51,917 synthesized from the twice-patched RTL; 70,617 routed and 1,495 spare cells, 67 of them in use | sign-off, run 013 |
+| outline about 2:1, 42% utilization at freeze | 336.582 x 170.640 um; 42.2% at the floorplan, 44.7% routed | 319.734 x 170.640 um (5.006% narrower); 47.1% | as `imm_shrink`; 47.1% (run 014) | as `imm_shrink`; 47.1% | as `imm_shrink`; 47.1%, spares apart (0.33% more with them) | as `imm_spare` | floorplan checks, runs 005, 009 and 013 |
+| outline change: north, south and west pins unchanged, east pins in order and spacing |  | 0 differences on 604 pins; 4 east pins moved 16.848 um, same layer, y and 0.768 um spacing; south order unchanged | all 610 pins as in `imm_shrink` (run 014) | all 610 pins and the pin plan as in `imm_shrink_eco1` | all 610 pins and the pin plan as in `imm_1g1` | all 610 pins and the pin plan as in `imm_1g1` | `frozen` (sign-off) and `make shrink_checks`, run 013 |
+| outline change: netlist equivalent, only the eastern fifth changes |  | logic 0 changes; 1 cell moved, 0 added, 7 nets rerouted; 0 instances west of 269.265 um changed | ECO: 55 cells added, 49 removed, 0 start cells moved; equivalent to the patched RTL's synthesis (run 014) | ECO: 38 cells resized, 1 added, 15 moved, 0 removed; equivalent to the patched RTL's synthesis | ECO: 1,495 spare cells added (1,380 as the command counts them), 0 start cells moved; equivalent to the patched RTL's synthesis | metal only: 0 cells added, removed, moved or resized, base layers unchanged; equivalent to the twice-patched RTL's synthesis | `frozen`, `equiv` and `make shrink_checks`, run 013 |
+| SLVT at most 32% of instances | 0.6% routed | 0.6% | 0.6% (run 014) | 0.64% (443 of 69,518 core cells) | 0.64% of the function's cells; spares LVT | 0.64% of the function's cells | floorplan checks, run 013 |
+| 216 cycles per iteration at 64 lanes | 216.0 (pass gap 1.3 cycles) | the same RTL | 216.0 (run 014) | 216.0 at 0.909 ns | 216.0 at 0.909 ns | 216.0 at 0.909 ns | bench, run 013 |
+| coverage 90% of lines and branches | lines 99.2%, branches 97.1% | the same | lines 99.2%, branches 97.3% (run 014) | lines 99.2%, branches 97.3% | lines 99.2%, branches 97.3% | lines 99.2%, branches 97.4% on the patched RTL | sign-off, run 013 |
+| mutants caught (85% all, 70% control) | 30 of 30, 19 of 20 (main bench alone: 96.7%, 90%) | the same | 30 of 30, 19 of 20 on the patched RTL (run 014) | 30 of 30, 19 of 20 | 30 of 30, 19 of 20 | 30 of 30, 19 of 20 on the patched RTL | sign-off, runs 006 and 013; further draws in run 012 |
+| scan: 8 chains within 5% | 7 x 2,046 and 2,047 flops, one lockup latch; shift test passes | shift test passes | 7 x 2,046 and 2,049 flops; shift test passes (run 014) | chains as `imm_shrink_eco1`'s; shift test passes | chains as `imm_1g1`'s; shift test passes, 115 spare flops tied low | chains as `imm_1g1`'s; shift test passes, 115 spare flops tied low | `make scan_test`, `make shrink_scan_test`, run 013 |
+| hand-off views | LEF, Liberty SS/TT/FF within 0.6 ps of the block, SPEF, SDC, pin plan | the same | the same, within 0.5 ps (run 014) | the same, within 0.5 ps | the same, within 0.5 ps | the same, within 0.5 ps | `make handoff`, runs 008 and 013 |
 
 ## Building
 
@@ -300,9 +382,36 @@ its final endpoint table and its close-up, and `signoff/imm_1g1_at_1g0.toml`
 times its layout against the 1.0 GHz limits. CI runs its lock, design and
 bench checks and its early check (`make bench_1g1 early_1g1`).
 
-`make signoff` builds and signs off all four levels, `SIGNOFF_LEVELS` side
-by side (2 unless set) at `SIGNOFF_JOBS` jobs each (4 unless set), so that a
-CI run fits beside it on the 48 GB machine.
+Revision `imm_spare` is made by `make spare spare_gds` (`eco/spare.mk`) on
+`imm_1g1`'s final database: the site search (`scripts/spare_sites.py`), the
+groups and their tie nets (`eco/spare_place.tcl`), the tie nets routed with
+every other net held (`eco/held_route.tcl`, `scripts/splice_def.py`), the
+revision's database and the final report. `spare_timing` times both modes
+before and after, `spare_picture` draws the groups, `spare_reach` measures a
+spare gate's delay over distance (on the pilot, `SPARE_VARIANT=spare_pilot
+SPARE_LIMIT=2`), and `spare_checks`, `spare_scan_test`, `spare_clock_report`,
+`spare_scan_enable_slew` and `spare_own_check_faults` are its own checks.
+
+Revision `imm_metal_eco1` is made by `make metal_sources synth_metal_eco1
+metal_eco1 metal_eco1_gds` (`eco/metal_eco1.mk`): the patches in
+`eco/irq_set` on copies in `build/irq_set`, the check that the change alters
+exactly the registers that its patch takes over
+(`scripts/changed_registers.py`), the patch's terms (`eco/irq_set/patch.v`)
+mapped onto the spare types and put on the nearest spares
+(`scripts/spare_assign.py`), the rewiring (`eco/metal_logic.tcl`) and the
+held route. `metal_eco1_registers` gives the changed registers' slack before
+and after on the sign-off's parasitics, `bench_irq_set_unpatched` shows the
+bench failing on the interrupt ECO's RTL, and `metal_eco1_checks`,
+`metal_eco1_scan_test`, `metal_eco1_clock_report`,
+`metal_eco1_scan_enable_slew` and `metal_eco1_own_check_faults` are its own
+checks. CI runs `early_spare`, `bench_metal_eco1` and `early_metal_eco1`;
+`imm_spare` has `imm_1g1`'s RTL and bench, whose bench CI runs as
+`bench_1g1`.
+
+`make signoff` builds all six levels, then runs the sign-off command on
+three levels at a time (`SIGNOFF_JOBS` jobs each, 3 unless set), each
+level's own checks after its round, as `doc/integration.rst` (Sign-off
+schedule) describes.
 
 ## Tools
 
@@ -324,7 +433,7 @@ SMT solver Z3, which proves the ECO's reused nets (`scripts/eco_cones.py`).
 | `tests/` | model and code tests, unit benches, generated test cases, the four-state reset check |
 | `constraints/` | SDC for the functional and shift modes |
 | `flow/` | floorplan, pins, power grid, scan, clock and routing hooks on the stock flow, and the hand-off views |
-| `eco/` | the outline change, an ECO on the base's routed database; the patches of revision `imm_shrink_eco1` (the miscorrection interrupt) on copies of the frozen RTL and bench, and its ECO; the timing ECO of revision `imm_1g1` |
+| `eco/` | the outline change, an ECO on the base's routed database; the patches of revision `imm_shrink_eco1` (the miscorrection interrupt) on copies of the frozen RTL and bench, and its ECO; the timing ECO of revision `imm_1g1`; the spare ECO of `imm_spare`; the patches of `imm_metal_eco1` (`eco/irq_set`) and its metal-only ECO |
 | `views/` | generated abstracts, timing models and pin plans of every revision, with each one's sign-off results |
 | `scripts/` | the project's own checks and reports (floorplan, outline change, clock, scan shift, broken-input cases, pin plan, path excerpts) |
 | `signoff/` | sign-off configurations of every revision, the specification's limits of both grades and the pending list |

@@ -220,6 +220,10 @@ Known weaknesses, listed with their runs:
 - The IRQ_SET bench was not run at gate level with its new tests beyond the
   sign-off's `gatesim`, and no test drives both resets at once during
   IRQ_SET traffic (run 022).
+- CI took 26.5 minutes in a clean clone of c23f685 with an empty HOME
+  (18.5 before the two new revisions' checks), above the 20 minutes it
+  should stay near; the IRQ_SET bench, the twice-patched synthesis and the
+  two early checks add about eight minutes.
 - The pilot's build folder was rebuilt with the final site search after its
   sign-off runs, so it no longer holds the layout that they judged (run
   020).

@@ -88,9 +88,18 @@ signoff: views gds
 	$(MAKE) --no-print-directory -k -j3 $(SIGNOFF_OWN_2) || status=1; \
 	exit $$status
 
-# Continuous integration
-ci: code-check test xcheck bench synth equiv place check_floorplan early bench_eco1 early_eco1 bench_1g1 early_1g1 \
+# Continuous integration: the builds one after another, then the sign-off
+# command's checks on them, CI_JOBS at a time (the bench with its mutants,
+# the longest, first). Any failure fails the target.
+CI_JOBS ?= 4
+CI_BUILDS := code-check test xcheck views synth equiv place check_floorplan \
+  eco1_sources synth_eco1 metal_sources synth_metal_eco1
+CI_CHECKS := bench early bench_eco1 early_eco1 bench_1g1 early_1g1 \
   early_spare bench_metal_eco1 early_metal_eco1
+
+ci:
+	$(MAKE) --no-print-directory $(CI_BUILDS)
+	$(MAKE) --no-print-directory -k -j$(CI_JOBS) -Otarget $(CI_CHECKS)
 
 clean:
 	rm -rf build/*

@@ -37,8 +37,14 @@ def main():
         else:
             renewed[name] = {"sha256": digest, "mtime_ns": path.stat().st_mtime_ns}
 
+    # Several makes may start at once (make signoff runs the own checks side
+    # by side), so the record is written to a file of this process's own and
+    # renamed over the old one: a reader sees the old record or the new one,
+    # never a partly written file.
     record_path.parent.mkdir(parents=True, exist_ok=True)
-    record_path.write_text(json.dumps(renewed, indent=0, sort_keys=True))
+    scratch = record_path.with_name(f"{record_path.name}.{os.getpid()}")
+    scratch.write_text(json.dumps(renewed, indent=0, sort_keys=True))
+    os.replace(scratch, record_path)
 
 
 if __name__ == "__main__":

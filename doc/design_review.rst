@@ -400,7 +400,12 @@ Runs named ``test=...`` are testbench runs. The others are runs of the flow.
        three jobs, each round's own checks beside the next round, and the
        release run starts first in a session. The schedule is written from
        measured memory in the integration notes.
-     - the release run's record with its exit status (open until that run)
+     - run 024, the release run of release 4.0: all six levels, their own
+       checks and the 1.0 GHz timing runs in one ``make signoff`` from a
+       clean checkout, ended after 4 h 55 min inside the session with its
+       exit status recorded (2: one own-check step stopped on a
+       half-written source-date record, since fixed, and passed alone on
+       the same build); memory peaked at 42.8 GB of 47
    * - W5
      - The released bench expects offset 0x0024 to be unmapped, and its
        write with all strobes would set every ``IRQ_STATUS`` bit on the

@@ -16,7 +16,8 @@ in the design plan.
 Revisions
 ---------
 
-From release 4.0 on, the chip's database of the block is revision
+Release 4.0 is commit 9f9cafb (run 024). From release 4.0 on, the chip's
+database of the block is revision
 ``imm_spare`` in its base layers and revision ``imm_metal_eco1`` in its metal
 and via layers. ``imm_spare`` is ``imm_1g1`` with 115 groups of spare cells
 in empty sites, and ``imm_metal_eco1`` is ``imm_spare`` with the interrupt
@@ -294,17 +295,21 @@ Sign-off schedule
 command on three of them at a time at three jobs each (``SIGNOFF_JOBS``):
 ``imm``, ``imm_shrink`` and ``imm_shrink_eco1`` first, then ``imm_1g1``,
 ``imm_spare`` and ``imm_metal_eco1`` with the first three's own checks beside
-them, then the last three's own checks. A whole run of one level takes 50 to
-70 minutes on this machine, most of it in the timing group's constrained,
-clocks and sdc checks. The memory in use was sampled every 30 s while three
-sign-off runs (at 5, 4 and 3 jobs), the own checks of both new revisions and
-a CI run shared the 47 GB machine: it peaked at 36.5 GB (runs 021 and 022).
-Three runs at three jobs with own checks beside them therefore fit, while
-four runs with a DRC run beside them did not (run 019). The scan shift
-tests now build their netlists in seconds (``tools/README.rst``), so the own
-checks of a round take minutes. The whole target is expected to take about
-three hours, and it is started first in a session, with nothing else heavy
-beside it.
+them, then the last three's own checks. The timing runs of the 1.1 GHz
+grade's three layouts at the 1.0 GHz limits follow their whole runs. In the
+release run of release 4.0 (run 024), from a clean checkout, the builds and
+views took 22 minutes, the first round 99 minutes, the second 113, and the
+1.0 GHz timing runs and last own checks 61 minutes: 4 h 55 min in all. It
+exited with status 2, since one own-check step stopped on a half-written
+source-date record (fixed since, ``scripts/keep_dates.py``); the step passed
+when run alone on the same build. Most of a round is the DRC deck and the mutants. The
+memory in use, sampled every 60 s, peaked at 39.2 GB of the machine's 47 in
+the first round and at 42.8 GB early in the second, with the first round's
+own checks beside it; before, three runs at 5, 4 and 3 jobs with two
+levels' own checks and a CI run had peaked at 36.5 GB (runs 021 and 022),
+and four runs with a DRC run beside them were killed for memory (run 019).
+So the target is started first in a session, with nothing else heavy beside
+it until its last sign-off run has ended.
 
 Pins
 ----

@@ -33,18 +33,29 @@ in their own sections), its ports and registers in `doc/interface.rst`, the
 review of the plan in `doc/design_review.rst`, and what the chip must do around
 the block in the integration notes, `doc/integration.rst`.
 
-## Status: release 3.0; imm_spare and imm_metal_eco1 signed off, release 4.0 open
+## Status: release 4.0; all six revisions signed off
 
-Revisions `imm_spare` and `imm_metal_eco1` each gave SIGNOFF PASS in a whole
-run of the sign-off command with `--record` (30 passed each, runs 021 and
-022), their own checks pass, and both layouts meet the 1.0 GHz limits (run
-023). Their figures come from those runs, on the builds of commits 6404bc0
-and 5d84c55; their results are in `views/imm_spare/signoff.rst` and
-`views/imm_metal_eco1/signoff.rst`. Release 4.0 is not made yet: it needs a clean-checkout
-`make signoff` of all six levels with `--release`, ended with its exit
-status recorded, which is scheduled as the first run of a session
-(`doc/integration.rst`, Sign-off schedule). Until then the chip's released
-database is `imm_1g1` of release 3.0.
+Release 4.0 is commit 9f9cafb: the sources, patches, scripts, views,
+configurations, pending list and recorded figures that its release run
+read. Later commits add records, documents, the CI schedule and the
+source-date fix below only. From
+release 4.0 on, the chip's database is `imm_spare` in its base layers and
+`imm_metal_eco1` in its metal layers.
+
+**All six revisions are signed off.** A `make signoff` from a clean checkout
+of 9f9cafb, with `SIGNOFF_FLAGS=--release`, rebuilt the six layouts to GDS
+with their hand-off views (final DEFs byte-identical to the working
+builds'), and the whole sign-off command at the release bars gave SIGNOFF
+PASS on each: 30 passed on `imm`, 31 on each of the other five. The 1.0 GHz
+timing runs of the three layouts of the 1.1 GHz grade and every level's own
+checks passed in the same target after 4 h 55 min (run 024,
+`runs/024_release_4_0.rst`), except one step that did not run: the
+`imm_metal_eco1` clock report stopped while make read the Makefile, since
+the source-date record (`scripts/keep_dates.py`) was being rewritten by
+another make beside it. The target therefore exited with status 2. That
+step, run alone on the same clean build, passed with the working build's
+report byte for byte, and 98336bf writes the record atomically. Each revision's results
+are in `views/NAME/signoff.rst`, written from its release run.
 
 `imm_spare` (`make spare`, runs 020 and 021) places 115 groups of 13 LVT
 spare cells (1,495 cells, 172.7 um2) into empty sites of `imm_1g1`'s routed
@@ -69,24 +80,8 @@ path keeps +149.7 ps at SS on the sign-off's parasitics. A first build took
 5.5 ps; the rebuilt change takes it inside the block and keeps the tree's
 insertion (run 022).
 
-Release 3.0 is commit 79ca3a7: the sources, patches, scripts, views,
-configurations, pending list and recorded figures that the release runs
-read. Later commits add records and documents only. Each revision's results
-are in `views/imm/signoff.rst`, `views/imm_shrink/signoff.rst`,
-`views/imm_shrink_eco1/signoff.rst` and `views/imm_1g1/signoff.rst`.
-
-**All four revisions are signed off.** A `make signoff` from a clean
-checkout of 79ca3a7, with `SIGNOFF_FLAGS=--release`, rebuilt the four to GDS
-with their hand-off views, the whole sign-off command at the release bars
-gave SIGNOFF PASS on each (run 019, `runs/019_release_3_0.rst`). The own
-checks of `imm` and `imm_shrink` passed in that target; those of
-`imm_1g1` and its 1.0 GHz timing run passed when run by hand on the same
-clean build; `imm_shrink_eco1`'s were still running in the target when the
-records were committed (they passed on the same layout in runs 014 and 015),
-so the target's exit status is not recorded. The recorded figures of `imm_1g1` that the
-release runs compare with come from a whole run with `--record` of the same
-layout (SIGNOFF PASS, run 017). Release 2.0 (c8afb31, run 015) released `imm`, `imm_shrink` and
-`imm_shrink_eco1` with the same layouts.
+Release 3.0 (79ca3a7, run 019) released the first four revisions with the
+same layouts, release 2.0 (c8afb31, run 015) the first three.
 
 Revision `imm_1g1` (runs 016 to 018) is `imm_shrink_eco1` at core_clk
 0.909 ns and axi_clk 1.818 ns. At the new periods `imm_shrink_eco1` missed
@@ -121,8 +116,14 @@ times both modes.
 
 Closed:
 
-- `imm_spare` and `imm_metal_eco1` (runs 020 to 023): SIGNOFF PASS in whole
-  runs with `--record` against the 1.1 GHz grade's limits; `frozen` keeps
+- Release 4.0 (run 024): the clean-checkout `make signoff` of all six
+  levels, with `--release`, ended inside one session (exit status 2, from
+  the one stopped own-check step below); SIGNOFF PASS at the release bars on
+  all six, and the three 1.0 GHz timing runs and the other own checks passed
+  in it.
+- `imm_spare` and `imm_metal_eco1` (runs 020 to 024): SIGNOFF PASS in whole
+  runs with `--record` against the 1.1 GHz grade's limits, and at the
+  release bars in run 024; `frozen` keeps
   `imm_1g1`'s pins, pin order, outline, placement, logic and clock tree with
   only the spares excepted, and `imm_spare`'s pins, pin order, outline, base
   layers and clock tree; the goals hold each change's size (1,380 cells
@@ -135,8 +136,8 @@ Closed:
   flops checked tied low, clock report, scan enable slew) pass and each was
   seen to fail on broken inputs; the timing group passes at the 1.0 GHz
   limits; views written and committed.
-- Every check of the sign-off command on all four revisions, at the release
-  bars (run 019; the first three also in runs 013 and 015). Shift-mode hold is +23.3, +15.1 and +8.0 ps at SS, TT and FF on
+- Every check of the sign-off command on the first four revisions, at the
+  release bars (runs 019 and 024; the first three also in runs 013 and 015). Shift-mode hold is +23.3, +15.1 and +8.0 ps at SS, TT and FF on
   both, and the worst slew of the block is 0.2335 ns at SS, on a hold buffer.
 - The 1.1 GHz grade (`imm_1g1`, runs 016 to 019): the bench passes at
   0.909 ns, the workload's power included (116.3 mW at TT, drop 2.68% on
@@ -164,26 +165,30 @@ Closed:
   same order, layer, y and 0.768 um spacing. The south-edge pin order is
   unchanged from the base. No instance west of the eastern fifth moved,
   changed size or was removed.
-- The hand-off views of all four revisions (`make handoff`, runs 008, 013,
-  015 and 019): GDS,
+- The hand-off views of all six revisions (`make handoff`, runs 008, 013,
+  015, 019, 021, 022 and 024): GDS,
   LEF abstract, Liberty at SS, TT and FF (each model within 0.6 ps of the
   block), netlist, SPEF, SDC and pin plan. The abstracts, models and pin plans
   are committed in `views/imm`, `views/imm_shrink`,
-  `views/imm_shrink_eco1` and `views/imm_1g1`, and the sign-off
+  `views/imm_shrink_eco1`, `views/imm_1g1`, `views/imm_spare` and
+  `views/imm_metal_eco1`, and the sign-off
   command holds them to the rebuilt ones (`rebuilt`: 5 of 5 on each).
-- The project's own checks pass on all four revisions, and each was seen to
+- The project's own checks pass on all six revisions, and each was seen to
   fail on a broken input (`make own_check_faults`,
   `make shrink_own_check_faults`, `make eco1_own_check_faults`,
-  `make 1g1_own_check_faults`; run 019).
+  `make 1g1_own_check_faults`, `make spare_own_check_faults`,
+  `make metal_eco1_own_check_faults`; run 024).
   New since release 1.1: the scan enable tree's slew held to 0.304 ns at SS on
   the flow's extraction (`make scan_enable_slew`), which failed on the release
   1.1 base (0.329 ns).
 
 Open:
 
-- Release 4.0: the clean-checkout `make signoff` of all six levels with
-  `--release` and its exit status. The release runs of `imm_spare` and
-  `imm_metal_eco1` have not run yet.
+- A clean-checkout `make signoff` that exits 0: run 024 exited with status
+  2 because one own-check step (`make metal_eco1_clock_report`) stopped on a
+  half-written source-date record, not on a check. The fix (98336bf) passed
+  150 side-by-side starts of the script, but the whole target has not run
+  again since.
 - Six survivors of the further mutant draws change nothing that a port or a
   stated rule shows, and stay listed with the reason in run 012 (one of them
   is an equivalent mutant that the command did not prove). The further DRC
@@ -199,7 +204,9 @@ two of its runs to the out-of-memory killer. `make signoff` now runs the
 sign-off command on three levels at a time at `SIGNOFF_JOBS` jobs each (3
 unless set), the first round's own checks beside the second round; three
 sign-off runs, two levels' own checks and a CI run peaked at 36.5 GB of 47
-(runs 021 and 022).
+(runs 021 and 022), and in the release run three sign-off runs with the
+first round's three own checks peaked at 42.8 GB (run 024), so nothing heavy
+runs beside the target.
 
 Known weaknesses, listed with their runs:
 
@@ -222,8 +229,11 @@ Known weaknesses, listed with their runs:
   IRQ_SET traffic (run 022).
 - CI took 26.5 minutes in a clean clone of c23f685 with an empty HOME
   (18.5 before the two new revisions' checks), above the 20 minutes it
-  should stay near; the IRQ_SET bench, the twice-patched synthesis and the
-  two early checks add about eight minutes.
+  should stay near, while it ran the sign-off command's nine checks one
+  after another. Since 2e09e36 the builds run first and those checks four
+  at a time (`CI_JOBS`): a clean clone of 2e09e36 with an empty HOME passed
+  in 13.0 minutes, with the release run's last timing runs beside it (run
+  024). The four side by side share the 15 cores with up to 8 jobs each.
 - The pilot's build folder was rebuilt with the final site search after its
   sign-off runs, so it no longer holds the layout that they judged (run
   020).
@@ -304,7 +314,10 @@ timing run at the 1.0 GHz limits in run 018; run 019, the clean-checkout
 to the same final DEFs and its own checks gave the same figures. Those of
 `imm_spare` and `imm_metal_eco1` are against the grade's limits too, from
 their whole sign-off runs with `--record` and own checks (runs 021 and 022)
-and their timing runs at the 1.0 GHz limits (run 023). All runs are in
+and their timing runs at the 1.0 GHz limits (run 023). Run 024, the
+clean-checkout `make signoff` of release 4.0, rebuilt all six layouts to the
+same final DEFs, its release runs passed the record check against those
+figures, and its own checks gave the same figures. All runs are in
 `runs/runs.csv`.
 
 | target (specification) | base (`imm`) | `imm_shrink` | `imm_shrink_eco1` | `imm_1g1` (1.1 GHz grade) | `imm_spare` | `imm_metal_eco1` | source |
@@ -345,7 +358,9 @@ RTL (`make equiv`), takes the layout through detailed placement
 (`make place`), holds the placed design to the floorplan and scan targets
 (`make check_floorplan`), runs the sign-off command's early checks on the
 placed DEF of the base and on the synthesized netlist for `imm_shrink`
-(`make early`), and the checks of the later revisions named below.
+(`make early`), and the checks of the later revisions named below. The
+builds run one after another, then the sign-off command's checks four at a
+time (`CI_JOBS`).
 
     make signoff
 

@@ -65,7 +65,9 @@ target; the integration notes say so.
 
 CI: once the last sign-off run had ended, a CI run (``.ci/run`` in a clean
 clone of 2e09e36, empty HOME), with its sign-off checks four at a time,
-passed in 780 s beside the target's 1.0 GHz timing runs.
+passed in 780 s beside the target's 1.0 GHz timing runs. A CI run of
+37f83f8, the commit of this record, in a clean clone on the idle machine
+passed in 486 s.
 
 Verdicts
 --------

@@ -233,7 +233,7 @@ Known weaknesses, listed with their runs:
   after another. Since 2e09e36 the builds run first and those checks four
   at a time (`CI_JOBS`): a clean clone of 2e09e36 with an empty HOME passed
   in 13.0 minutes, with the release run's last timing runs beside it (run
-  024). The four side by side share the 15 cores with up to 8 jobs each.
+  024), and a clean clone of 37f83f8 in 8.1 minutes on an idle machine. The four side by side share the 15 cores with up to 8 jobs each.
 - The pilot's build folder was rebuilt with the final site search after its
   sign-off runs, so it no longer holds the layout that they judged (run
   020).

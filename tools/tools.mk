@@ -20,6 +20,12 @@ ECO1_XCHECK_DIR := build/eco1/xcheck
 # synthesis is the metal change's reference
 METAL_SYNTH_DIR := build/irq_set/synth
 METAL_EQCHECK_DIR := build/irq_set/eqcheck
+METAL_XCHECK_DIR := build/irq_set/xcheck
+
+# Revision imm_metal_eco2: the copy in build/last_decision
+METAL2_SYNTH_DIR := build/last_decision/synth
+METAL2_EQCHECK_DIR := build/last_decision/eqcheck
+METAL2_XCHECK_DIR := build/last_decision/xcheck
 
 # RTL in reading order, from design.json once it exists
 ifneq ($(wildcard design.json),)
@@ -29,6 +35,7 @@ SYNTH_RTL := rtl/imm_code_pkg.sv $(filter-out rtl/imm_code_pkg.sv,$(wildcard rtl
 endif
 ECO1_SYNTH_RTL := $(if $(wildcard design_eco1.json),$(shell python3 -c 'import json; print(" ".join(json.load(open("design_eco1.json"))["files"]))'))
 METAL_SYNTH_RTL := $(if $(wildcard design_metal_eco1.json),$(shell python3 -c 'import json; print(" ".join(json.load(open("design_metal_eco1.json"))["files"]))'))
+METAL2_SYNTH_RTL := $(if $(wildcard design_metal_eco2.json),$(shell python3 -c 'import json; print(" ".join(json.load(open("design_metal_eco2.json"))["files"]))'))
 
 # Each step's inputs by target; private keeps them off the prerequisites
 $(SYNTH_DIR)/imm.v: private NETLIST_RTL = $(SYNTH_RTL)
@@ -37,6 +44,8 @@ $(ECO1_SYNTH_DIR)/imm.v: private NETLIST_RTL = $(ECO1_SYNTH_RTL)
 $(ECO1_SYNTH_DIR)/imm.v: $(ECO1_SYNTH_RTL)
 $(METAL_SYNTH_DIR)/imm.v: private NETLIST_RTL = $(METAL_SYNTH_RTL)
 $(METAL_SYNTH_DIR)/imm.v: $(METAL_SYNTH_RTL)
+$(METAL2_SYNTH_DIR)/imm.v: private NETLIST_RTL = $(METAL2_SYNTH_RTL)
+$(METAL2_SYNTH_DIR)/imm.v: $(METAL2_SYNTH_RTL)
 
 $(EQCHECK_DIR)/passed: private NETLIST_DIR = $(SYNTH_DIR)
 $(EQCHECK_DIR)/passed: $(SYNTH_DIR)/imm.v
@@ -44,6 +53,8 @@ $(ECO1_EQCHECK_DIR)/passed: private NETLIST_DIR = $(ECO1_SYNTH_DIR)
 $(ECO1_EQCHECK_DIR)/passed: $(ECO1_SYNTH_DIR)/imm.v
 $(METAL_EQCHECK_DIR)/passed: private NETLIST_DIR = $(METAL_SYNTH_DIR)
 $(METAL_EQCHECK_DIR)/passed: $(METAL_SYNTH_DIR)/imm.v
+$(METAL2_EQCHECK_DIR)/passed: private NETLIST_DIR = $(METAL2_SYNTH_DIR)
+$(METAL2_EQCHECK_DIR)/passed: $(METAL2_SYNTH_DIR)/imm.v
 
 $(XCHECK_DIR)/passed: private XCHECK_RTL = $(SYNTH_RTL)
 $(XCHECK_DIR)/passed: private XCHECK_MODELS = rtl/models
@@ -51,15 +62,22 @@ $(XCHECK_DIR)/passed: $(SYNTH_RTL) $(wildcard rtl/models/*.sv)
 $(ECO1_XCHECK_DIR)/passed: private XCHECK_RTL = $(ECO1_SYNTH_RTL)
 $(ECO1_XCHECK_DIR)/passed: private XCHECK_MODELS = build/eco1/rtl/models
 $(ECO1_XCHECK_DIR)/passed: $(ECO1_SYNTH_RTL)
+$(METAL_XCHECK_DIR)/passed: private XCHECK_RTL = $(METAL_SYNTH_RTL)
+$(METAL_XCHECK_DIR)/passed: private XCHECK_MODELS = build/irq_set/rtl/models
+$(METAL_XCHECK_DIR)/passed: $(METAL_SYNTH_RTL)
+$(METAL2_XCHECK_DIR)/passed: private XCHECK_RTL = $(METAL2_SYNTH_RTL)
+$(METAL2_XCHECK_DIR)/passed: private XCHECK_MODELS = build/last_decision/rtl/models
+$(METAL2_XCHECK_DIR)/passed: $(METAL2_SYNTH_RTL)
 
 # Synthesis
 # A failed run leaves no netlist behind, so make never takes it for done.
-.PHONY: synth synth_eco1 synth_metal_eco1
+.PHONY: synth synth_eco1 synth_metal_eco1 synth_metal_eco2
 synth: $(SYNTH_DIR)/imm.v
 synth_eco1: $(ECO1_SYNTH_DIR)/imm.v
 synth_metal_eco1: $(METAL_SYNTH_DIR)/imm.v
+synth_metal_eco2: $(METAL2_SYNTH_DIR)/imm.v
 
-$(SYNTH_DIR)/imm.v $(ECO1_SYNTH_DIR)/imm.v $(METAL_SYNTH_DIR)/imm.v: tools/synth.tcl tools/cells_by_unit.py constraints/imm_func.sdc
+$(SYNTH_DIR)/imm.v $(ECO1_SYNTH_DIR)/imm.v $(METAL_SYNTH_DIR)/imm.v $(METAL2_SYNTH_DIR)/imm.v: tools/synth.tcl tools/cells_by_unit.py constraints/imm_func.sdc
 	mkdir -p $(@D)
 	$(SYNTH) tools/synth.tcl $(@D) $(NETLIST_RTL) > $(@D)/synth.log 2>&1 \
 		|| { rm -f $@; tail -n 20 $(@D)/synth.log; exit 1; }
@@ -71,12 +89,13 @@ $(SYNTH_DIR)/imm.v $(ECO1_SYNTH_DIR)/imm.v $(METAL_SYNTH_DIR)/imm.v: tools/synth
 # Equivalence of the netlist with the RTL
 # The checker refuses inputs in its working folder and paths through links,
 # so it runs in the real folder with its inputs in in/ below it.
-.PHONY: equiv equiv_eco1 equiv_metal_eco1
+.PHONY: equiv equiv_eco1 equiv_metal_eco1 equiv_metal_eco2
 equiv: $(EQCHECK_DIR)/passed
 equiv_eco1: $(ECO1_EQCHECK_DIR)/passed
 equiv_metal_eco1: $(METAL_EQCHECK_DIR)/passed
+equiv_metal_eco2: $(METAL2_EQCHECK_DIR)/passed
 
-$(EQCHECK_DIR)/passed $(ECO1_EQCHECK_DIR)/passed $(METAL_EQCHECK_DIR)/passed: tools/eqcheck.yaml
+$(EQCHECK_DIR)/passed $(ECO1_EQCHECK_DIR)/passed $(METAL_EQCHECK_DIR)/passed $(METAL2_EQCHECK_DIR)/passed: tools/eqcheck.yaml
 	rm -rf $(@D) && mkdir -p $(@D)/in
 	cp $(NETLIST_DIR)/imm.v $(NETLIST_DIR)/reference.v $(NETLIST_DIR)/reference.v.boxes $(@D)/in/
 	cp -r $(NETLIST_DIR)/stages $(@D)/in/stages
@@ -90,11 +109,17 @@ $(EQCHECK_DIR)/passed $(ECO1_EQCHECK_DIR)/passed $(METAL_EQCHECK_DIR)/passed: to
 # Four-state reset check
 # The simulator starts every flop and SRAM word unknown, so a control output
 # that is still unknown once the resets have acted shows a missing reset.
-.PHONY: xcheck xcheck_eco1
+# Each RTL that a revision is built from has its own run: xcheck the
+# released RTL (imm to imm_shrink), xcheck_eco1 imm_shrink_eco1's (also
+# imm_1g1 and imm_spare), and one for each metal change.
+.PHONY: xcheck xcheck_eco1 xcheck_metal_eco1 xcheck_metal_eco2 xcheck_all
 xcheck: $(XCHECK_DIR)/passed
 xcheck_eco1: $(ECO1_XCHECK_DIR)/passed
+xcheck_metal_eco1: $(METAL_XCHECK_DIR)/passed
+xcheck_metal_eco2: $(METAL2_XCHECK_DIR)/passed
+xcheck_all: xcheck xcheck_eco1 xcheck_metal_eco1 xcheck_metal_eco2
 
-$(XCHECK_DIR)/passed $(ECO1_XCHECK_DIR)/passed: tests/xcheck/reset_x_tb.sv
+$(XCHECK_DIR)/passed $(ECO1_XCHECK_DIR)/passed $(METAL_XCHECK_DIR)/passed $(METAL2_XCHECK_DIR)/passed: tests/xcheck/reset_x_tb.sv
 	mkdir -p $(@D)
 	printf '%s\n' $(XCHECK_RTL) $(XCHECK_MODELS)/*.sv tests/xcheck/reset_x_tb.sv > $(@D)/files.f
 	$(SIMULATOR) sim -f $(@D)/files.f --top reset_x_tb > $(@D)/sim.log 2>&1 \
@@ -116,6 +141,13 @@ decoder_unit:
 # groups' cell types alone
 build/irq_set/patch/patch.v: eco/irq_set/patch.v build/irq_set/patch/spare_cells.lib
 	$(SYNTH) --top irq_set_patch --lib build/irq_set/patch/spare_cells.lib -o $@ eco/irq_set/patch.v \
+		> $(@D)/synth.log 2>&1 || { rm -f $@; tail -n 20 $(@D)/synth.log; exit 1; }
+	grep -h "FLOW-040\|PROOF-001" $(@D)/synth.log
+
+# Revision imm_metal_eco2: the same, for its change
+build/last_decision/patch/patch.v: eco/last_decision/patch.v build/irq_set/patch/spare_cells.lib
+	mkdir -p $(@D)
+	$(SYNTH) --top last_decision_patch --lib build/irq_set/patch/spare_cells.lib -o $@ eco/last_decision/patch.v \
 		> $(@D)/synth.log 2>&1 || { rm -f $@; tail -n 20 $(@D)/synth.log; exit 1; }
 	grep -h "FLOW-040\|PROOF-001" $(@D)/synth.log
 

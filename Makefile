@@ -25,7 +25,10 @@ include eco/miscorrection_irq.mk
 include eco/speed_grade.mk
 include eco/spare.mk
 include eco/metal_eco1.mk
+include eco/metal_eco2.mk
+include eco/unpatched_bench.mk
 include eco/irq_set/bench.mk
+include eco/last_decision/bench.mk
 include flow/handoff.mk
 
 # The layout rules name the netlist by its full path.
@@ -61,19 +64,23 @@ early: views $(FLOW_RESULTS)/3_place.def
 # Sign-off of every revision from the sources
 # The base is rebuilt to GDS, the shrunk revision made from it by the ECO,
 # imm_shrink_eco1 by the interrupt ECO on that, imm_1g1 by the timing ECO
-# on imm_shrink_eco1, imm_spare by the spare ECO on imm_1g1 and
-# imm_metal_eco1 by the metal change on imm_spare, and the hand-off views of
-# all are written, since the sign-off holds the committed views to them.
-# Then the six levels are signed off in two rounds of three sign-off runs
-# at SIGNOFF_JOBS jobs each, the first round's own checks beside the second
-# round, and the second round's own checks last. Three runs at three jobs
-# peak near 26 GB of the machine's 47 (doc/integration.rst, Sign-off
-# schedule). Any failure fails the target.
+# on imm_shrink_eco1, imm_spare by the spare ECO on imm_1g1, imm_metal_eco1
+# by the metal change on imm_spare and imm_metal_eco2 by the metal change on
+# imm_metal_eco1, and the hand-off views of all are written, since the
+# sign-off holds the committed views to them. The four-state reset check
+# runs on each RTL that a revision is built from. Then the seven levels are
+# signed off in three rounds of sign-off runs at SIGNOFF_JOBS jobs each,
+# three runs and then two and two, each round's own checks beside the next
+# round, and the last round's own checks last. Three runs at three jobs with
+# own checks beside them peaked at 42.8 GB of the machine's 47
+# (doc/integration.rst, Sign-off schedule). Any failure fails the target.
 SIGNOFF_JOBS ?= 3
 SIGNOFF_ROUND_1 := signoff_base_run signoff_shrink_run signoff_eco1_run
-SIGNOFF_ROUND_2 := signoff_1g1_run signoff_spare_run signoff_metal_eco1_run
+SIGNOFF_ROUND_2 := signoff_1g1_run signoff_spare_run
+SIGNOFF_ROUND_3 := signoff_metal_eco1_run signoff_metal_eco2_run
 SIGNOFF_OWN_1 := signoff_base_own signoff_shrink_own signoff_eco1_own
-SIGNOFF_OWN_2 := signoff_1g1_own signoff_spare_own signoff_metal_eco1_own
+SIGNOFF_OWN_2 := signoff_1g1_own signoff_spare_own
+SIGNOFF_OWN_3 := signoff_metal_eco1_own signoff_metal_eco2_own
 
 signoff: views gds
 	status=0; \
@@ -82,20 +89,24 @@ signoff: views gds
 	$(MAKE) --no-print-directory 1g1 1g1_gds || status=1; \
 	$(MAKE) --no-print-directory spare spare_gds || status=1; \
 	$(MAKE) --no-print-directory metal_sources synth_metal_eco1 metal_eco1 metal_eco1_gds || status=1; \
+	$(MAKE) --no-print-directory metal2_sources synth_metal_eco2 metal_eco2 metal_eco2_gds || status=1; \
 	$(MAKE) --no-print-directory handoff || status=1; \
+	$(MAKE) --no-print-directory -k xcheck_all || status=1; \
 	$(MAKE) --no-print-directory -k -j3 $(SIGNOFF_ROUND_1) || status=1; \
-	$(MAKE) --no-print-directory -k -j6 $(SIGNOFF_ROUND_2) $(SIGNOFF_OWN_1) || status=1; \
-	$(MAKE) --no-print-directory -k -j3 $(SIGNOFF_OWN_2) || status=1; \
+	$(MAKE) --no-print-directory -k -j5 $(SIGNOFF_ROUND_2) $(SIGNOFF_OWN_1) || status=1; \
+	$(MAKE) --no-print-directory -k -j4 $(SIGNOFF_ROUND_3) $(SIGNOFF_OWN_2) || status=1; \
+	$(MAKE) --no-print-directory -k -j2 $(SIGNOFF_OWN_3) || status=1; \
 	exit $$status
 
-# Continuous integration: the builds one after another, then the sign-off
+# Continuous integration: the builds one after another, the four-state
+# reset check on every revision's RTL among them, then the sign-off
 # command's checks on them, CI_JOBS at a time (the bench with its mutants,
 # the longest, first). Any failure fails the target.
 CI_JOBS ?= 4
-CI_BUILDS := code-check test xcheck views synth equiv place check_floorplan \
-  eco1_sources synth_eco1 metal_sources synth_metal_eco1
+CI_BUILDS := code-check test xcheck_all views synth equiv place check_floorplan \
+  eco1_sources synth_eco1 metal_sources synth_metal_eco1 metal2_sources synth_metal_eco2
 CI_CHECKS := bench early bench_eco1 early_eco1 bench_1g1 early_1g1 \
-  early_spare bench_metal_eco1 early_metal_eco1
+  early_spare bench_metal_eco1 early_metal_eco1 bench_metal_eco2 early_metal_eco2
 
 ci:
 	$(MAKE) --no-print-directory $(CI_BUILDS)

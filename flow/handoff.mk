@@ -3,7 +3,7 @@
 # base is the signed-off block, shrink the outline change on it. Each
 # revision's views stand in build/handoff/VARIANT, and those that are
 # committed in views/NAME.
-HANDOFF_VARIANTS ?= base shrink eco1 1g1 spare metal_eco1
+HANDOFF_VARIANTS ?= base shrink eco1 1g1 spare metal_eco1 metal_eco2
 HANDOFF_CORNERS := SS TT FF
 HANDOFF_MODES := func shift
 

@@ -30,6 +30,8 @@ def main():
     parser.add_argument("--liberty", nargs="+", required=True, help="Liberty files with the cells' functions")
     parser.add_argument("--patterns", type=int, default=98304)
     parser.add_argument("--expect", help="list of the registers that the change is meant to alter")
+    parser.add_argument("--guide", help="registers and the value each holds in a fourth block of values, "
+                        "for a change whose condition random values do not meet")
     parser.add_argument("--out", required=True)
     args = parser.parse_args()
 
@@ -52,6 +54,32 @@ def main():
         words = [generator.getrandbits(block) for _ in range(7)]
         return words[0] | ((words[1] & words[2] & words[3]) << block) | ((words[4] | words[5] | words[6]) << (2 * block))
 
+    # Guided values: the named registers hold one value in the fourth block,
+    # and every other value there is uniform
+    guide = {}
+    if args.guide:
+        for line in Path(args.guide).read_text().splitlines():
+            words = line.split()
+            if not words or words[0].startswith("#"):
+                continue
+            if len(words) != 2 or words[1] not in ("0", "1"):
+                sys.exit(f"FAIL: {args.guide}: expected REGISTER 0 or 1, found: {line}")
+            if words[0] not in cells or words[0] not in start_cells:
+                sys.exit(f"FAIL: {args.guide}: no register {words[0]} in both netlists")
+            guide[words[0]] = int(words[1])
+        plain = pattern
+        ones = (1 << block) - 1
+        fourth = 3 * block
+
+        def pattern(source=None):
+            value = plain()
+            if source is not None and source[0] in guide:
+                held = guide[source[0]] ^ (source[1] in ("QN", "SN"))
+                return value | ((ones if held else 0) << fourth)
+            return value | (generator.getrandbits(block) << fourth)
+
+        width += block
+
     def leaves_of(netlist, netlist_ports):
         found = eco_cones.leaf_nets(netlist, netlist_ports)
         for name, (master, pins) in netlist.items():
@@ -62,12 +90,15 @@ def main():
         return found
 
     sources = {}
-    reference_leaves = {net: sources.setdefault(source, pattern())
-                        for net, source in sorted(leaves_of(cells, ports).items())}
-    start_leaves = {net: sources.setdefault(source, pattern())
-                    for net, source in sorted(leaves_of(start_cells, start_ports).items())}
+
+    # A value is drawn for every leaf, also one whose source has a value
+    def source_value(source):
+        return sources.setdefault(source, pattern(source) if guide else pattern())
+
+    reference_leaves = {net: source_value(source) for net, source in sorted(leaves_of(cells, ports).items())}
+    start_leaves = {net: source_value(source) for net, source in sorted(leaves_of(start_cells, start_ports).items())}
     for port in sorted(inputs | start_inputs):
-        value = sources.setdefault(("port", port), pattern())
+        value = source_value(("port", port))
         reference_leaves.setdefault(port, value)
         start_leaves.setdefault(port, value)
     reference_values = eco_cones.simulate(cells, ports, functions, reference_leaves, width)

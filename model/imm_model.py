@@ -271,8 +271,10 @@ class Monitor:
     stands for the testbench waiting until the monitor is idle. Until then every
     ready sample holds its slot. Within one cycle() the decision beat is taken
     before the LLR beat, so a decision start in the cycle of the 72nd LLR beat does
-    not pair. When an LLR start both drops a waiting sample (tag restart) and is
-    due, the drop comes first and the new codeword can take the freed slot.
+    not pair. A sample whose 72nd decision beat comes in the cycle still waits for
+    that cycle's LLR beat: a restart drops it, and a due start is dropped. When an
+    LLR start both drops a waiting sample (tag restart) and is due, the drop comes
+    first and the new codeword can take the freed slot.
     SAMPLE_INTERVAL is loaded into a countdown at every due start, so a new value
     takes effect after the next due start.
     """
@@ -300,6 +302,7 @@ class Monitor:
         self.results = []
         self.slots = [None, None]
         self.sequence = 0
+        self.completing = None
         self._restart_capture()
 
     def _restart_capture(self):
@@ -343,10 +346,14 @@ class Monitor:
 
     def cycle(self, llr=None, dec=None):
         """One core cycle. llr and dec are (sof, tag, data) tuples or None when not valid."""
+        self.completing = False
         if dec is not None:
             self.dec_beat(*dec)
         if llr is not None:
             self.llr_beat(*llr)
+        slot, self.completing = self.completing, None
+        if slot and any(kept is slot for kept in self.slots):
+            self._complete(slot)
 
     def llr_beat(self, sof, tag=0, data=None):
         if not self.enable:
@@ -448,8 +455,14 @@ class Monitor:
             slot.decisions[beat] = data
         slot.decision_beats = beat + 1
         if slot.decision_beats == BEATS:
-            slot.state = "ready"
-            self.samples = counter_add(self.samples)
+            if self.completing is False:
+                self.completing = slot
+            else:
+                self._complete(slot)
+
+    def _complete(self, slot):
+        slot.state = "ready"
+        self.samples = counter_add(self.samples)
 
     def feed_llr(self, tag, llr=None, beats=BEATS):
         """Send an LLR codeword (natural order, 4608 values) of the given length."""

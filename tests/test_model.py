@@ -10,7 +10,7 @@ ROOT = Path(__file__).resolve().parent.parent
 sys.path.insert(0, str(ROOT / "model"))
 
 from imm_code import Code, CodewordSource, N  # noqa: E402
-from imm_model import (COUNTER_MAX, Decoder, Histograms, Monitor, check_messages,  # noqa: E402
+from imm_model import (BEATS, COUNTER_MAX, Decoder, Histograms, Monitor, check_messages,  # noqa: E402
                        counter_add, effective_max_iter, log_bin, saturate, scaled, stress,
                        two_minimum)
 
@@ -326,3 +326,26 @@ def test_disable_empties_slots(monitor):
     assert (monitor.samples, monitor.drops, monitor.results) == (1, 0, [])
     monitor.llr_beat(False, 0)
     assert monitor.tap_errors == 0
+
+
+def last_decision_cycle(monitor, llr_tag):
+    """A codeword waits, its decisions come, and an LLR sof with llr_tag comes
+    in the cycle of the 72nd decision beat."""
+    monitor.feed_llr(20)
+    for beat in range(BEATS - 1):
+        monitor.cycle(dec=(beat == 0, 20, None))
+    monitor.cycle(llr=(True, llr_tag, None), dec=(False, 20, None))
+
+
+def test_due_start_in_last_decision_beat_dropped(monitor):
+    last_decision_cycle(monitor, 21)
+    assert (monitor.samples, monitor.drops) == (1, 1)
+    assert [slot is None for slot in monitor.slots] == [False, True]
+    monitor.llr_beat(True, 22)
+    assert monitor.slots[1] is not None
+
+
+def test_restart_in_last_decision_beat_drops_sample(monitor):
+    last_decision_cycle(monitor, 30)
+    assert (monitor.samples, monitor.drops) == (0, 1)
+    assert (monitor.slots[0].tag, monitor.slots[1]) == (30, None)

@@ -240,8 +240,8 @@ enabled (``CTRL.ENABLE``). After an enable or a core reset no codeword is open.
      - Ignored, with no count.
 
 A malformed LLR codeword and a malformed decision codeword in the same cycle
-add 2 to ``TAP_ERRORS``. Every increment of ``TAP_ERRORS`` or ``DROPS`` also sets
-``IRQ_STATUS.ERROR``.
+add 2 to ``TAP_ERRORS``. Every tap error also sets ``IRQ_STATUS.ERROR``, as
+given in Interrupt.
 
 Which codewords are sampled, how a sample is paired with its decisions by tag,
 and when a sample is dropped are given in the design plan, section Passes,
@@ -499,11 +499,18 @@ Setting a bit that is already set changes nothing. Address 0x0028 and every
 other address outside the map stay unmapped. Ports, clocks, resets and all
 other registers are as in ``imm_shrink_eco1``.
 
+Revision ``imm_metal_eco2``, a metal-only change to the capture unit of
+``imm_metal_eco1``, has the map and ID of ``imm_metal_eco1``.
+
 Control and settings
 ~~~~~~~~~~~~~~~~~~~~
 
 ``CTRL.ENABLE`` turns the monitor on. Clearing it (or an AXI reset) disables the
 monitor as described in the design plan, section Passes, samples and stalls.
+An enable is a write that changes ENABLE from 0 to 1. Counting ``core_clk``
+edges from the later of a ``CTRL`` write's AW and W handshakes (edge 0), a
+disable applies to tap beats from edge 2 on and an enable to beats from edge 3
+on.
 
 ``SETTING_s`` gives the stress of setting s. The reset value is a scale of 8/8
 and a clip of 31, which leaves an LLR unchanged. A pass copies ``SCALE``,
@@ -531,7 +538,9 @@ Status
      - a histogram clear runs
    * - SLOT0_FULL, SLOT1_FULL
      - the slot holds a sample, from the ``sof`` of its LLR codeword until the
-       slot is freed (last pass ended, dropped or emptied on disable)
+       slot is freed, when the sample is dropped or emptied on disable or one
+       ``core_clk`` edge after BUSY falls at the end of its last pass. A due
+       LLR ``sof`` taken at that edge or later can be captured into the slot.
 
 Counters
 ~~~~~~~~
@@ -564,11 +573,14 @@ Interrupt
 stays set until firmware writes 1 to it.
 
 * CLEAR_DONE is set when a histogram clear ends.
-* SAMPLE_DONE is set when a sample leaves its slot after its passes, that is,
-  after the result of its last enabled pass is binned, or at once for a sample
-  with no enabled setting. It is not set for a sample that is dropped or
-  emptied on disable.
-* ERROR is set by every increment of ``TAP_ERRORS`` or ``DROPS``.
+* SAMPLE_DONE is set for a sample whose passes end, once the events of its
+  last enabled pass are written to the histograms, within 20 ``core_clk``
+  cycles after BUSY falls. A sample with no enabled setting is freed, and sets
+  SAMPLE_DONE, when its first pass would start. A sample whose last pass runs
+  at a disable completes, and sets SAMPLE_DONE. The bit is not set for a
+  sample that is dropped or emptied on disable.
+* ERROR is set by every tap error and every drop, also when its counter has
+  stopped at 0xFFFFFFFF or a preset in the same cycle wins over the increment.
 * In revision ``imm_shrink_eco1`` only, MISCORRECTION (bit 3) is set by every
   miscorrection event, as given in Register map, Revision imm_shrink_eco1.
 
@@ -582,9 +594,9 @@ Histograms
 
 Every bin is a 32-bit counter that stops at 0xFFFFFFFF. Histograms have no reset
 value. Firmware clears them by writing 1 to ``COMMAND.CLEAR``, which zeroes all
-three histogram memories in 256 core cycles and then sets
-``IRQ_STATUS.CLEAR_DONE``. Firmware may also write a bin, for test or to restore
-a saved value.
+three histogram memories in 256 core cycles, plus 5 for each histogram update or
+firmware access that it waits for, and then sets ``IRQ_STATUS.CLEAR_DONE``.
+Firmware may also write a bin, for test or to restore a saved value.
 
 Iteration histogram
 ~~~~~~~~~~~~~~~~~~~
@@ -666,8 +678,12 @@ memory in the same cycle or overlap in time.
        initialization or read-out, never an iteration, and never changes a
        result.
    * - LLR beat and decision word on the capture buffers
-     - Cannot meet. No sample is captured while another waits for its
-       decisions.
+     - Cannot meet in ``imm_metal_eco2``. No sample is captured while another
+       waits for or receives its decisions, so a due LLR ``sof`` in the cycle
+       of the waiting sample's 72nd decision beat (counted at the tap pins) is
+       dropped and counted in ``DROPS``. Earlier revisions capture it and lose
+       that sample's last decision word (word 35), a known fault of those
+       revisions.
    * - AXI write address before, after or with the write data
      - The same outcome in all three cases. The write is performed when both
        are held.
@@ -676,6 +692,10 @@ memory in the same cycle or overlap in time.
    * - setting or ``MAX_ITER`` write during a pass
      - Takes effect at the next pass. ``SETTING_ENABLE`` takes effect at the next
        sample.
+   * - setting, ``MAX_ITER``, ``SETTING_ENABLE`` or ``SAMPLE_INTERVAL`` write,
+       or an AXI reset, in the cycle in which a pass, a sample's first pass or
+       a due start reads it
+     - Applies to that pass or start or to the next (the order is free).
 
 Resets
 ------
@@ -758,8 +778,10 @@ the first cycle after the pin rises is served normally once the slave is ready.
 
 A core reset alone aborts the running pass without binning it, empties both
 slots, restarts the sampling count and sets every counter and ``IRQ_STATUS`` to
-0. An AXI reset alone disables the monitor, so the core finishes and bins the
-running pass and then empties both slots. Both together do both.
+0. The aborted pass adds no iteration event. Its trajectory events already
+written stay, and events still queued in the histogram unit are lost. An AXI
+reset alone disables the monitor, so the core finishes and bins the running pass
+and then empties both slots. Both together do both.
 
 Integration requirements
 ------------------------

@@ -199,7 +199,7 @@ the stress logic, rotates each column to its initial alignment and writes it to
 the posterior memory (72 cycles without stalls). Iterations follow, 216 cycles
 each. Read-out runs only for a converged pass. It reads the 72 columns, rotates
 them back to natural order and compares their hard decisions with the main
-decoder's decisions (72 cycles without stalls).
+decoder's decisions (108 cycles without stalls, three for each decision word).
 
 Termination and the unsatisfied count
 -------------------------------------
@@ -364,10 +364,10 @@ Trajectory histogram
    32(b mod 4)+31:32(b mod 4). Word index 31 of each setting is never written.
 
 A histogram update is a read-modify-write of one word of one macro, and cannot
-be divided. A clear writes 0 to one address of all three histogram macros per
-cycle, 256 cycles in all, and waits for an update in progress. The firmware
-address of every bin is given in the interface specification, section
-Histograms.
+be divided. A clear writes 0 to one address of all three histogram macros in
+every cycle in which no update or firmware access is in progress, 256 addresses
+in all. The firmware address of every bin is given in the interface
+specification, section Histograms.
 
 Passes, samples and stalls
 --------------------------
@@ -382,10 +382,13 @@ N is ``SAMPLE_INTERVAL`` as read at the last due start. With N = 3 the starts 0,
 3, 6 and so on are due.
 
 A due codeword is captured into a free slot (slot 0 if both are free) only if no
-earlier sample still waits for its decisions. Otherwise it is dropped and
-counted in ``DROPS``. This keeps LLR beats and decision words from ever meeting
-in the single-port capture buffers. The slot is taken from the codeword's
-``sof`` on.
+earlier sample still waits for or receives its decisions, its 72nd decision beat
+included. Otherwise it is dropped and counted in ``DROPS``. The slot is taken
+from the codeword's ``sof`` on. The rule keeps LLR beats and decision words from
+ever meeting in the single-port capture buffers. Revisions before
+``imm_metal_eco2`` capture a due codeword that starts in the cycle of that 72nd
+beat, and its first LLR write takes the place of the waiting sample's last
+decision word (a known fault).
 
 Pairing
 ~~~~~~~
@@ -401,11 +404,11 @@ A sample is dropped (``DROPS`` + 1, slot freed) when
 * its LLR codeword is malformed (a ``sof`` before its 72nd beat),
 * its decision codeword is malformed,
 * a decision codeword whose tag is 1 to 127 ahead of the sample's, modulo 256,
-  starts before the sample's own, or
-* an LLR ``sof`` arrives, while the sample waits for or receives its decisions,
-  whose tag is not the previous LLR ``sof`` tag plus one modulo 256. This shows
-  that the main decoder restarted. The first LLR ``sof`` after an enable or a
-  core reset has no previous tag.
+  starts after the sample's 72nd LLR beat and before the sample's own, or
+* an LLR ``sof`` whose tag is not the previous LLR ``sof`` tag plus one modulo
+  256 arrives while the sample waits for or receives its decisions, its 72nd
+  decision beat included. This shows that the main decoder restarted. The first
+  LLR ``sof`` after an enable or a core reset has no previous tag.
 
 A decision codeword with an earlier tag (128 to 255 ahead) is ignored. Extra
 beats after a complete codeword are a tap error only, and the sample stays.
@@ -419,7 +422,9 @@ Passes run on the oldest ready sample, one for each setting enabled in
 ``SETTING_ENABLE``, in ascending order of setting. The sample copies
 ``SETTING_ENABLE`` when its first pass starts, and every pass copies the scale,
 clip and ``MAX_ITER`` of its setting when it starts. A sample with no enabled
-setting is freed at once. A slot is held until the last pass of its sample ends.
+setting is freed, and sets ``SAMPLE_DONE``, when its first pass would start,
+that is, after the passes of the sample before it. A slot is held until the last
+pass of its sample ends.
 
 A pass's results go to the histograms as it runs. Every iteration that ran to
 its end adds one trajectory event, and the end of the pass adds one event to the
@@ -438,11 +443,13 @@ The workload run measures cycles per iteration as the mean number of cycles from
 the first posterior read of one iteration to the first of the next in the same
 pass, which must stay at 216 at 64 lanes. The core counts it in ``ITER_CYCLES``
 and ``ITER_PAIRS``. The gap between passes is measured as a figure of its own.
-As an example of the load, a pass that converges after 5 iterations takes about
-72 + 5 x 216 + 44 + 72 cycles, about 1,270, so eight settings take about 10,000
-cycles a sample. With one codeword every 72 cycles and N = 16, a sample is due
-every 1,152 cycles, and most would be dropped. Firmware sets N to suit the
-settings it enables.
+Without stalls, ``STATUS.BUSY`` is high for 216 i + 245 cycles in a pass that
+converges after i iterations, and for 216 i + 133 cycles in a failing pass,
+where i is ``MAX_ITER``. For example, a pass that converges after 5 iterations
+takes 5 x 216 + 245 = 1,325 cycles, so eight settings take about 10,600 cycles a
+sample. With one codeword every 72 cycles and N = 16, a sample is due every
+1,152 cycles, and most would be dropped. Firmware sets N to suit the settings it
+enables.
 
 Disable
 ~~~~~~~
@@ -1199,17 +1206,17 @@ Spare groups
 A group is 13 LVT cells with their own tie cells. Fractional drives stay
 barred, as in the flow, because their pins are hard to reach.
 
-=========================  =====  ==========================================
-cell                       count  use in a change
-=========================  =====  ==========================================
-NAND2x1, NOR2x1            2 each any small function, with the inverters
-INVx2                      2      polarity, or a small buffer pair
-AOI22x1, OAI22x1           1 each a two-input mux or an and-or term
-XOR2x1                     1      a bit flip or a compare
-BUFx4f                     1      a long wire or a fanout split
-SDFHx1                     1      a new register bit, the design's own flop
-TIELOx1, TIEHIx1           1 each the tie-off, and a constant for a change
-=========================  =====  ==========================================
+=========================  ======  ==========================================
+cell                       count   use in a change
+=========================  ======  ==========================================
+NAND2x1, NOR2x1            2 each  any small function, with the inverters
+INVx2                      2       polarity, or a small buffer pair
+AOI22x1, OAI22x1           1 each  a two-input mux or an and-or term
+XOR2x1                     1       a bit flip or a compare
+BUFx4f                     1       a long wire or a fanout split
+SDFHx1                     1       a new register bit, the design's own flop
+TIELOx1, TIEHIx1           1 each  the tie-off, and a constant for a change
+=========================  ======  ==========================================
 
 The cells are 5.562 um of one row (1.50 um2). Every input of a group is on its
 TIELO, so every output is static and nothing toggles. Outputs are open, and
@@ -1343,3 +1350,54 @@ pin order, outline, base layers and the clock tree. Equivalence proves
 ``imm_spare`` equal to the interrupt ECO's synthesis, since no spare drives
 anything, and ``imm_metal_eco1`` equal to the synthesis of the twice-patched
 RTL.
+
+Second metal-only change
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+Revision ``imm_metal_eco2`` mends the capture rule of Passes, samples and
+stalls, Sampling, on ``imm_metal_eco1``'s routed database with the spares that
+the first change left free. In the earlier RTL the capture counted a sample
+as gone in the cycle of its 72nd decision beat, so a due start in that cycle
+was captured. Its first LLR write and the sample's last decision write then
+reached the single-port buffer of word 35 in the same cycle, the LLR write
+won, and the sample was compared against a stale word 35. With back-to-back
+codewords and a small ``SAMPLE_INTERVAL`` this happens often enough to skew
+the miscorrection rate.
+
+The patch (``eco/last_decision/rtl.patch``, on top of the other two) adds
+``~sample_complete`` to the capture of a start, so that start is dropped and
+counted in ``DROPS``. We wrote it so that the fewest registers change: the
+slot and tag registers still load on every start that finds a free slot,
+because they are read only while a sample is pending and a dropped start
+leaves them unused. Five registers change their next state, and
+``scripts/changed_registers.py`` confirms exactly these five (with a fourth
+block of values that holds the registers at the condition, ``guide.txt``,
+since random values never meet it):
+
+==========================================  ===================================
+registers                                   new next state
+==========================================  ===================================
+``pending_state[0]``                        old, but 0 on a late start
+``slot_full[0]``, ``slot_full[1]``          old, but the free slot stays free
+``llr_write_s2``                            old, but 0 on a late start
+``drop_increment[0]``                       old, or 1 on a late start
+==========================================  ===================================
+
+A late start is the old capture in the cycle that completes the waiting
+sample. The first build took it from the data nets of ``llr_write_s2`` and
+``sample_event``, which settle late because the completing sample's term
+passes through the decision tag compare, and also muxed the tag and slot
+registers. It missed setup at 0.909 ns by 494 ps. The patch therefore builds
+the term from four nets of the capture logic that settle by about 730 ps
+(the due start, the 72nd decision beat, no LLR tag restart and the core
+reset, each found by simulating the start netlist against its function) and
+the slot registers' outputs. Synthesis maps it onto 20 spares, with a spare
+buffer on the long wire to the drop counter, and the 39 changed nets are
+routed with every other wire held. The changed registers keep at least
++90 ps at SS on the flow's extraction, and the block's worst path is
+``imm_metal_eco1``'s (run 025).
+
+``imm_metal_eco2``'s ``frozen`` table starts from ``imm_metal_eco1``'s final
+database and keeps pins, pin order, outline, base layers and the clock tree,
+and equivalence proves it equal to the synthesis of the thrice-patched RTL.
+It has the register map and ID of ``imm_metal_eco1``.

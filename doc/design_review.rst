@@ -17,7 +17,9 @@ sign-off rule: V1 to V3 held, and V4 held in part. The plan for spare cells
 and a metal-only change (revisions imm_spare and imm_metal_eco1) was reviewed
 once, from the requirements, the plan and the project as built at release 3.0,
 for faults in ordinary operation, at limits and against the budgets: W1 to W4
-held as serious and W5 as minor. The
+held as serious and W5 as minor. Case X1 was not found by a review: a
+directed test written after release 4.0 from the interface specification's
+rule showed it, and it is listed here with its fix. The
 fixes of R and S are in the design plan and the interface specification. Those
 of T are in the plan's section Shrunk revision, the integration notes, the
 constraints and the floorplan check, those of U in the plan's sections
@@ -416,3 +418,15 @@ Runs named ``test=...`` are testbench runs. The others are runs of the flow.
      - the patched bench, which fails on the interrupt ECO's RTL and passes
        on the patched RTL (``make bench_irq_set_unpatched``, and the
        revision's bench in CI)
+   * - X1
+     - A due LLR sof in the cycle of the waiting sample's 72nd decision beat
+       is captured, since the sample counts as complete in that cycle. Its
+       first LLR write meets the last decision write on the capture buffer
+       one cycle later and wins, so a clean pass counts as a miscorrection.
+       The plan's rule did not say whether the 72nd beat counts as waiting.
+     - high
+     - The rule now includes the 72nd beat, and revision
+       ``imm_metal_eco2`` drops that start in metal only. The earlier
+       revisions keep the fault.
+     - ``test=last_decision`` (fails on ``imm_metal_eco1``'s RTL, passes on
+       the mended RTL), the assertion in the capture unit, run 025

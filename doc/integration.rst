@@ -8,7 +8,7 @@ AXI4-Lite slave on its north edge. The SoC carries two, one per read channel of
 the dual-actuator drive. Each is a flat ASAP7 block with 24 SRAM macros, running
 at 1.0 GHz (``core_clk``) and 500 MHz (``axi_clk``) at the SS corner.
 
-The block is handed off in six revisions, each as a database with its GDS, LEF,
+The block is handed off in seven revisions, each as a database with its GDS, LEF,
 Liberty at SS, TT and FF, netlist, SPEF, SDC, pin plan and sign-off results. The
 ports and registers are specified in the interface specification, and the design
 in the design plan.
@@ -24,6 +24,11 @@ in empty sites, and ``imm_metal_eco1`` is ``imm_spare`` with the interrupt
 test register ``IRQ_SET`` made by rewiring spare cells; both are described
 in their own sections below. Later fixes after the base layers are frozen
 are made the same way, in metal only, on the spares that remain.
+Revision ``imm_metal_eco2`` is the first such fix: ``imm_metal_eco1`` with
+the capture unit's mend for a due start in the last decision beat (section
+Revision imm_metal_eco2 below). It is signed off in a whole run (run 025)
+but has not yet been through a release run, so release 4.0 stays the
+released database until then.
 
 Before release 4.0 the chip used revision ``imm_1g1`` for both grades: at 1.1 GHz
 (``core_clk`` 0.909 ns, ``axi_clk`` 1.818 ns) and at 1.0 GHz. It is
@@ -288,16 +293,50 @@ and every logic cell is within 30.5 um of one (run 021). A later change
 should take the spares nearest its registers, as ``scripts/spare_assign.py``
 does, and route with every other wire held, as ``eco/held_route.tcl`` does.
 
+Revision imm_metal_eco2
+~~~~~~~~~~~~~~~~~~~~~~~
+
+``imm_metal_eco2`` changes only connections and wiring on ``imm_metal_eco1``:
+20 spare cells and the data pins of 5 capture registers were rewired, and
+39 nets were routed again. Its cells, their places and the fill are
+``imm_spare``'s, so a chip that has frozen those base layers takes
+``imm_metal_eco2``'s metal and via layers alone, in place of
+``imm_metal_eco1``'s. The register map and ID are ``imm_metal_eco1``'s, so
+firmware cannot tell the two apart by ``ID``.
+
+In every revision before it, a due LLR ``sof`` in the cycle of the waiting
+sample's 72nd decision beat is captured and that sample's last decision word
+is lost, so a clean pass can count as a miscorrection and raise
+``IRQ_STATUS.MISCORRECTION``. A main decoder that streams codewords back to
+back with a small ``SAMPLE_INTERVAL`` meets this often. In
+``imm_metal_eco2`` that start is dropped and counted in ``DROPS`` (interface
+specification, Requests that meet). Firmware of a chip with an earlier
+revision should treat the miscorrection count as an upper bound, or keep
+``SAMPLE_INTERVAL`` large enough that a due start rarely falls in that
+cycle.
+
+Ports, pins, pin plan, chain list and clock trees are ``imm_1g1``'s, and
+the views in ``views/imm_metal_eco2/`` are written at the 1.1 GHz
+constraints. Its whole sign-off run (run 025) gave setup +13.35 ps at SS at
+0.909 ns, +104.35 ps at the 1.0 GHz limits, hold +7.25 ps at FF, 116.3 mW on
+the workload at TT and a static drop of 2.68% and 2.59%, the figures of
+``imm_metal_eco1`` in run 022 to the tenth of a picosecond that run gave.
+1,408 spare cells remain free.
+
 Sign-off schedule
 ~~~~~~~~~~~~~~~~~
 
-``make signoff`` rebuilds the six revisions first, then runs the sign-off
-command on three of them at a time at three jobs each (``SIGNOFF_JOBS``):
-``imm``, ``imm_shrink`` and ``imm_shrink_eco1`` first, then ``imm_1g1``,
-``imm_spare`` and ``imm_metal_eco1`` with the first three's own checks beside
-them, then the last three's own checks. The timing runs of the 1.1 GHz
-grade's three layouts at the 1.0 GHz limits follow their whole runs. In the
-release run of release 4.0 (run 024), from a clean checkout, the builds and
+``make signoff`` rebuilds the seven revisions first and runs the four-state
+reset check on each RTL they are built from, then runs the sign-off command
+at three jobs each (``SIGNOFF_JOBS``): ``imm``, ``imm_shrink`` and
+``imm_shrink_eco1`` first, then ``imm_1g1`` and ``imm_spare`` with the first
+three's own checks beside them, then ``imm_metal_eco1`` and
+``imm_metal_eco2`` with those two's own checks beside them, and the last
+two's own checks at the end. The timing runs of the 1.1 GHz grade's layouts
+at the 1.0 GHz limits follow their whole runs. The seven-level target has
+not run yet; from the rounds of run 024 it should take about 5.5 hours. In
+the release run of release 4.0 (run 024), with six levels in two rounds of
+three, from a clean checkout, the builds and
 views took 22 minutes, the first round 99 minutes, the second 113, and the
 1.0 GHz timing runs and last own checks 61 minutes: 4 h 55 min in all. It
 exited with status 2, since one own-check step stopped on a half-written

@@ -50,6 +50,23 @@ imm_metal_eco1,setup_slack_ns,0.013355
 imm_metal_eco1,synth_cells,51917
 imm_metal_eco1,timed_endpoints,87420
 imm_metal_eco1,wire_length_um,739397
+imm_metal_eco2,bench_cycles_per_iteration,216
+imm_metal_eco2,bench_lanes,64
+imm_metal_eco2,bench_pass_gap_cycles,1.3
+imm_metal_eco2,cell_area_um2,11258.2
+imm_metal_eco2,core_area_um2,52459.7
+imm_metal_eco2,cycles_per_iteration_at_64_lanes,216
+imm_metal_eco2,die_area_um2,54559.4
+imm_metal_eco2,excepted_endpoints,8
+imm_metal_eco2,exceptions,11
+imm_metal_eco2,hold_slack_ns,0.007251
+imm_metal_eco2,max_delays_ns,1.909
+imm_metal_eco2,period_ns,0.909
+imm_metal_eco2,power_mw,116.312
+imm_metal_eco2,setup_slack_ns,0.01335
+imm_metal_eco2,synth_cells,51963
+imm_metal_eco2,timed_endpoints,87420
+imm_metal_eco2,wire_length_um,739819
 imm_shrink,bench_cycles_per_iteration,216
 imm_shrink,bench_lanes,64
 imm_shrink,bench_pass_gap_cycles,1.3

@@ -10,7 +10,7 @@ extrapolate the sector failure rate. The block is flat, in ASAP7, with 24 SRAM
 macros, and runs at 1.0 GHz (core) and 500 MHz (AXI) at the SS corner, or
 in its 1.1 GHz grade at 1.1 GHz and 550 MHz.
 
-It is handed off in six revisions. The base (`imm`) is the block as signed
+It is handed off in seven revisions. The base (`imm`) is the block as signed
 off at RTL freeze. The shrunk revision (`imm_shrink`) is the base with 16.848 um
 cut off its east edge for the neighbouring block, made by an ECO on the routed
 base database. Revision `imm_shrink_eco1` adds the miscorrection interrupt to
@@ -21,7 +21,12 @@ database, and meets the 1.0 GHz limits too. Revision `imm_spare` is
 `imm_metal_eco1` adds the interrupt test register `IRQ_SET` and ID
 0x494D4D03 to it in metal and via layers only, by rewiring spare cells. From
 release 4.0 on, the chip's database is `imm_spare` in its base layers and
-`imm_metal_eco1` in its metal layers, for both grades.
+`imm_metal_eco1` in its metal layers, for both grades. Revision
+`imm_metal_eco2` mends, again in metal only, a capture fault that all
+earlier revisions have: a due LLR start in the cycle of the waiting
+sample's 72nd decision beat is now dropped instead of overwriting that
+sample's last decision word. It is signed off in a whole run but has not yet
+been through a release run.
 
 ![Shrunk revision, routed (run 013, release 1.2): the 24 macros and the logic
 between them; the base, 16.848 um wider, is in
@@ -33,16 +38,44 @@ in their own sections), its ports and registers in `doc/interface.rst`, the
 review of the plan in `doc/design_review.rst`, and what the chip must do around
 the block in the integration notes, `doc/integration.rst`.
 
-## Status: release 4.0; all six revisions signed off
+## Status: release 4.0; `imm_metal_eco2` signed off in a whole run, not yet released
+
+The figures in this README come from the runs they name; those of
+`imm_metal_eco2` from run 025, on the layout of commit daed91c, which a
+clean clone of 9c76897 rebuilt to the same final DEF.
 
 Release 4.0 is commit 9f9cafb: the sources, patches, scripts, views,
 configurations, pending list and recorded figures that its release run
-read. Later commits add records, documents, the CI schedule and the
-source-date fix below only. From
-release 4.0 on, the chip's database is `imm_spare` in its base layers and
-`imm_metal_eco1` in its metal layers.
+read. From release 4.0 on, the chip's database is `imm_spare` in its base
+layers and `imm_metal_eco1` in its metal layers. Later commits add the
+CI schedule, the source-date fix, revision `imm_metal_eco2`, the four-state
+reset check on every revision's RTL, the reference model's same-cycle rule
+and the documents' corrections.
 
-**All six revisions are signed off.** A `make signoff` from a clean checkout
+**The capture fault and its mend.** In `imm`, `imm_shrink`,
+`imm_shrink_eco1`, `imm_1g1`, `imm_spare` and `imm_metal_eco1` a due LLR
+sof in the cycle of the waiting sample's 72nd decision beat is captured;
+its first LLR write meets the sample's last decision write on the capture
+buffer one cycle later and wins, so decision word 35 is lost and a clean
+pass can count as a miscorrection (design review X1). Only
+`imm_metal_eco2` carries the mend: that start is dropped and counted in
+`DROPS` (`eco/last_decision`, run 025). Its bench test `last_decision`
+fails on `imm_metal_eco1`'s RTL and passes on the mended RTL.
+
+`imm_metal_eco2` (`make metal_eco2`, run 025) is `imm_metal_eco1` with 20
+more spare cells and the data pins of the 5 registers whose next state the
+mend alters rewired, and 39 nets routed with every other wire held. Its
+whole sign-off run with `--record` gave SIGNOFF PASS (30 passed), its
+timing group passes at the 1.0 GHz limits, and its own checks pass. Its
+figures equal `imm_metal_eco1`'s, and the changed registers keep at least
++99.5 ps of setup at SS on the sign-off's parasitics. A first build took
+the late-capture term from two late data nets and missed setup by 494 ps;
+the final term is built from four nets of the capture logic that settle
+early. No clean-checkout `make signoff` of the seven levels has run, so it
+is not signed off at the release bars, and release 4.0 remains the
+released database.
+
+**The six revisions of release 4.0 are signed off.** A `make signoff` from a clean checkout
 of 9f9cafb, with `SIGNOFF_FLAGS=--release`, rebuilt the six layouts to GDS
 with their hand-off views (final DEFs byte-identical to the working
 builds'), and the whole sign-off command at the release bars gave SIGNOFF
@@ -116,6 +149,20 @@ times both modes.
 
 Closed:
 
+- `imm_metal_eco2` (run 025): SIGNOFF PASS in a whole run with `--record`
+  against the 1.1 GHz grade's limits; `frozen` keeps `imm_metal_eco1`'s
+  pins, pin order, outline, base layers and clock tree; the goals hold the
+  change's size (nothing added, removed, resized or moved, 39 nets
+  rerouted); 0 router violations; the timing group passes at the 1.0 GHz
+  limits (+104.35 ps); own checks pass, each seen to fail on broken inputs;
+  the bench test `last_decision` fails on `imm_metal_eco1`'s RTL
+  (`make bench_last_decision_unpatched`) and passes on the mended RTL; views
+  written and committed.
+- The four-state reset check runs on every RTL that a revision is built
+  from (`make xcheck_all`: the released RTL, `imm_shrink_eco1`'s,
+  `imm_metal_eco1`'s and `imm_metal_eco2`'s), in CI and in `make signoff`;
+  all four pass, and it fails on a copy without the reset of
+  `s_axi_bvalid` (run 025).
 - Release 4.0 (run 024): the clean-checkout `make signoff` of all six
   levels, with `--release`, ended inside one session (exit status 2, from
   the one stopped own-check step below); SIGNOFF PASS at the release bars on
@@ -165,30 +212,34 @@ Closed:
   same order, layer, y and 0.768 um spacing. The south-edge pin order is
   unchanged from the base. No instance west of the eastern fifth moved,
   changed size or was removed.
-- The hand-off views of all six revisions (`make handoff`, runs 008, 013,
-  015, 019, 021, 022 and 024): GDS,
+- The hand-off views of all seven revisions (`make handoff`, runs 008, 013,
+  015, 019, 021, 022, 024 and 025): GDS,
   LEF abstract, Liberty at SS, TT and FF (each model within 0.6 ps of the
   block), netlist, SPEF, SDC and pin plan. The abstracts, models and pin plans
   are committed in `views/imm`, `views/imm_shrink`,
-  `views/imm_shrink_eco1`, `views/imm_1g1`, `views/imm_spare` and
-  `views/imm_metal_eco1`, and the sign-off
+  `views/imm_shrink_eco1`, `views/imm_1g1`, `views/imm_spare`,
+  `views/imm_metal_eco1` and `views/imm_metal_eco2`, and the sign-off
   command holds them to the rebuilt ones (`rebuilt`: 5 of 5 on each).
-- The project's own checks pass on all six revisions, and each was seen to
+- The project's own checks pass on all seven revisions, and each was seen to
   fail on a broken input (`make own_check_faults`,
   `make shrink_own_check_faults`, `make eco1_own_check_faults`,
   `make 1g1_own_check_faults`, `make spare_own_check_faults`,
-  `make metal_eco1_own_check_faults`; run 024).
+  `make metal_eco1_own_check_faults`; run 024;
+  `make metal_eco2_own_check_faults`, run 025).
   New since release 1.1: the scan enable tree's slew held to 0.304 ns at SS on
   the flow's extraction (`make scan_enable_slew`), which failed on the release
   1.1 base (0.329 ns).
 
 Open:
 
-- A clean-checkout `make signoff` that exits 0: run 024 exited with status
-  2 because one own-check step (`make metal_eco1_clock_report`) stopped on a
-  half-written source-date record, not on a check. The fix (98336bf) passed
-  150 side-by-side starts of the script, but the whole target has not run
-  again since.
+- A clean-checkout `make signoff` of the seven levels, which would sign off
+  `imm_metal_eco2` at the release bars and record the target's exit status.
+  It has not run: from run 024's rounds it should take about 5.5 hours,
+  longer than was left in the session after the change. Run 024 exited with
+  status 2 because one own-check step (`make metal_eco1_clock_report`)
+  stopped on a half-written source-date record, not on a check; the fix
+  (98336bf) passed 150 side-by-side starts of the script, but the whole
+  target has not run since.
 - Six survivors of the further mutant draws change nothing that a port or a
   stated rule shows, and stay listed with the reason in run 012 (one of them
   is an equivalent mutant that the command did not prove). The further DRC
@@ -209,6 +260,18 @@ first round's three own checks peaked at 42.8 GB (run 024), so nothing heavy
 runs beside the target.
 
 Known weaknesses, listed with their runs:
+
+- `imm_metal_eco2` reads the ID of `imm_metal_eco1` (0x494D4D03), so
+  firmware cannot tell by `ID` whether the capture mend is there (run 025).
+- The second metal change's term takes four nets of the capture logic that
+  a one-off simulation of the start netlist against their functions found;
+  the bindings name those nets' drivers (`eco/last_decision/bindings.txt`).
+  The guided simulation (five registers differ, none after the change) and
+  the sign-off's equivalence check the result, but the probe that found the
+  nets is not kept (run 025).
+- The slot and tag registers of the mended capture still load on a start
+  that is then dropped. They are read only while a sample is pending, so no
+  port shows it, but a directed check of that was not written (run 025).
 
 - The spare site search gave 115 groups where the plan estimated 80 to 90,
   since every 20 um tile that holds any logic gets one; the largest distance
@@ -317,32 +380,35 @@ their whole sign-off runs with `--record` and own checks (runs 021 and 022)
 and their timing runs at the 1.0 GHz limits (run 023). Run 024, the
 clean-checkout `make signoff` of release 4.0, rebuilt all six layouts to the
 same final DEFs, its release runs passed the record check against those
-figures, and its own checks gave the same figures. All runs are in
+figures, and its own checks gave the same figures. Those of
+`imm_metal_eco2` come from its whole sign-off run with `--record`, its
+timing run at the 1.0 GHz limits and its own checks in run 025, on the
+layout of commit daed91c; no release run has judged it yet. All runs are in
 `runs/runs.csv`.
 
-| target (specification) | base (`imm`) | `imm_shrink` | `imm_shrink_eco1` | `imm_1g1` (1.1 GHz grade) | `imm_spare` | `imm_metal_eco1` | source |
-|---|---|---|---|---|---|---|---|
-| core_clk 1.0 GHz at SS, setup | WNS +72.4 ps, TNS 0 | WNS +72.4 ps, TNS 0 | WNS +54.5 ps, TNS 0 (run 014) | at 0.909 ns WNS +14.5 ps, TNS 0; fastest period reached 0.8945 ns; at 1.0 ns +105.5 ps (run 018) | at 0.909 ns WNS +14.5 ps, TNS 0; at 1.0 ns +105.5 ps (run 023) | at 0.909 ns WNS +13.4 ps, TNS 0; at 1.0 ns +104.4 ps (run 023) | sign-off, run 013 (`runs/013_worst_paths_imm.txt`) |
-| axi_clk 500 MHz at SS, setup | WNS +290.1 ps, TNS 0 | WNS +290.1 ps, TNS 0 | WNS +290.7 ps, TNS 0 (run 014) | at 1.818 ns WNS +216.3 ps, TNS 0; at 2.0 ns +290.2 ps (run 018) | at 1.818 ns WNS +215.7 ps, TNS 0; at 2.0 ns +290.2 ps (run 023) | at 1.818 ns WNS +155.0 ps (the new ID path), TNS 0; at 2.0 ns +282.6 ps (run 023) | sign-off, run 013 |
-| hold at every corner, functional mode | +23.3 ps at SS, +15.1 at TT, +8.0 at FF | the same | +23.3 ps at SS, +15.1 at TT, +8.1 at FF (run 014) | +22.8 ps at SS, +11.8 at TT, +7.3 at FF | +22.8 ps at SS, +11.8 at TT, +7.3 at FF | +22.8 ps at SS, +11.8 at TT, +7.3 at FF | sign-off, run 013 |
-| scan shift at 100 MHz | setup +4.79 ns at SS; hold +23.3 ps at SS, +15.1 at TT, +8.0 at FF | the same | the same as functional hold; setup +4.79 ns (run 014) | setup +4.79 ns at SS; hold as functional | setup +4.79 ns at SS; hold as functional | setup +4.79 ns at SS; hold as functional | sign-off, run 013 |
-| routing on M2 to M7, clean | 0 router violations | 0 router violations; 7 nets rerouted by the ECO | 0 router violations; 256 nets rerouted by the ECO (run 014) | 0 router violations; 149 nets rerouted by the ECO | 0 router violations; 115 tie nets routed, the only nets rerouted | 0 router violations; 127 nets rerouted, those whose connections changed | sign-off, run 013 |
-| DRC and LVS | DRC 0 markers in the judged rules; LVS pass | the same | the same (run 014) | DRC 0 markers in the judged rules, also in the draws of seeds 2 and 3; LVS pass | DRC 0 markers in the judged rules; LVS pass | DRC 0 markers in the judged rules, also in the draws of seeds 2 and 3; LVS pass | sign-off, run 013 |
-| static IR drop at most 3% per rail | VDD 2.43%, VSS 2.36% | VDD 2.43%, VSS 2.35% | VDD 2.43%, VSS 2.35% (run 014) | VDD 2.68%, VSS 2.59% at 1.1 GHz | VDD 2.68%, VSS 2.59% at 1.1 GHz | VDD 2.68%, VSS 2.59% at 1.1 GHz | sign-off, run 013 |
-| power (workload, TT) | 105.8 mW, of which macros 71.0 (70 specified) and clock 8.5 | 105.8 mW | 105.8 mW (run 014) | 116.3 mW at 1.1 GHz, of which macros 78.1 (77 specified) and clock 9.3 | 116.3 mW at 1.1 GHz | 116.3 mW at 1.1 GHz | sign-off, run 013 |
-| clock trees within 30 ps of each other | 5.6 ps apart at SS, 2.0 at FF | the same | 6.3 ps apart at SS, 2.4 at FF (run 014) | 6.2 ps apart at SS, 2.3 at FF | 6.2 ps apart at SS, 2.3 at FF | 6.7 ps apart at SS, 2.6 at FF | `make clock_report`, `make shrink_clock_report`, run 013 |
-| clock skew and insertion (SS) | core_clk registers: skew 21.9 ps, mean 297.3 ps; axi_clk: 5.4 ps, 302.9 ps | the same | core_clk registers: skew 26.2 ps, mean 297.3 ps; axi_clk: 5.9 ps, 303.5 ps (run 014) | core_clk registers: skew 26.3 ps, mean 297.3 ps; axi_clk: 5.9 ps, 303.5 ps | core_clk registers: skew 26.3 ps, mean 297.3 ps; axi_clk: 5.9 ps, 303.5 ps | core_clk registers: skew 26.8 ps, mean 297.3 ps; axi_clk: 5.4 ps, 304.0 ps | clock reports, run 013 |
-| slew at most 0.32 ns | worst 0.2335 ns (`hold8068/Y`); scan enable tree 0.213 ns on the flow's extraction (own bar 0.304) | the same | worst 0.267 ns (`eco1_cell058648/A1`); scan enable tree 0.213 ns (run 014) | worst 0.267 ns, the same pin; scan enable tree 0.213 ns | worst 0.267 ns, the same pin; scan enable tree 0.213 ns | worst 0.267 ns, the same pin; scan enable tree 0.213 ns | sign-off and `make scan_enable_slew`, run 013 |
-| about 50,000 instances (estimate) | 51,884 synthesized; 70,610 standard cells routed (taps and fill aside) | the same netlist; 70,610 routed | 51,947 synthesized from the patched RTL; 70,616 routed (run 014) | the same netlist as `imm_shrink_eco1`; 70,617 routed | the same netlist as `imm_1g1`; 70,617 routed and 1,495 spare cells | 51,917 synthesized from the twice-patched RTL; 70,617 routed and 1,495 spare cells, 67 of them in use | sign-off, run 013 |
-| outline about 2:1, 42% utilization at freeze | 336.582 x 170.640 um; 42.2% at the floorplan, 44.7% routed | 319.734 x 170.640 um (5.006% narrower); 47.1% | as `imm_shrink`; 47.1% (run 014) | as `imm_shrink`; 47.1% | as `imm_shrink`; 47.1%, spares apart (0.33% more with them) | as `imm_spare` | floorplan checks, runs 005, 009 and 013 |
-| outline change: north, south and west pins unchanged, east pins in order and spacing |  | 0 differences on 604 pins; 4 east pins moved 16.848 um, same layer, y and 0.768 um spacing; south order unchanged | all 610 pins as in `imm_shrink` (run 014) | all 610 pins and the pin plan as in `imm_shrink_eco1` | all 610 pins and the pin plan as in `imm_1g1` | all 610 pins and the pin plan as in `imm_1g1` | `frozen` (sign-off) and `make shrink_checks`, run 013 |
-| outline change: netlist equivalent, only the eastern fifth changes |  | logic 0 changes; 1 cell moved, 0 added, 7 nets rerouted; 0 instances west of 269.265 um changed | ECO: 55 cells added, 49 removed, 0 start cells moved; equivalent to the patched RTL's synthesis (run 014) | ECO: 38 cells resized, 1 added, 15 moved, 0 removed; equivalent to the patched RTL's synthesis | ECO: 1,495 spare cells added (1,380 as the command counts them), 0 start cells moved; equivalent to the patched RTL's synthesis | metal only: 0 cells added, removed, moved or resized, base layers unchanged; equivalent to the twice-patched RTL's synthesis | `frozen`, `equiv` and `make shrink_checks`, run 013 |
-| SLVT at most 32% of instances | 0.6% routed | 0.6% | 0.6% (run 014) | 0.64% (443 of 69,518 core cells) | 0.64% of the function's cells; spares LVT | 0.64% of the function's cells | floorplan checks, run 013 |
-| 216 cycles per iteration at 64 lanes | 216.0 (pass gap 1.3 cycles) | the same RTL | 216.0 (run 014) | 216.0 at 0.909 ns | 216.0 at 0.909 ns | 216.0 at 0.909 ns | bench, run 013 |
-| coverage 90% of lines and branches | lines 99.2%, branches 97.1% | the same | lines 99.2%, branches 97.3% (run 014) | lines 99.2%, branches 97.3% | lines 99.2%, branches 97.3% | lines 99.2%, branches 97.4% on the patched RTL | sign-off, run 013 |
-| mutants caught (85% all, 70% control) | 30 of 30, 19 of 20 (main bench alone: 96.7%, 90%) | the same | 30 of 30, 19 of 20 on the patched RTL (run 014) | 30 of 30, 19 of 20 | 30 of 30, 19 of 20 | 30 of 30, 19 of 20 on the patched RTL | sign-off, runs 006 and 013; further draws in run 012 |
-| scan: 8 chains within 5% | 7 x 2,046 and 2,047 flops, one lockup latch; shift test passes | shift test passes | 7 x 2,046 and 2,049 flops; shift test passes (run 014) | chains as `imm_shrink_eco1`'s; shift test passes | chains as `imm_1g1`'s; shift test passes, 115 spare flops tied low | chains as `imm_1g1`'s; shift test passes, 115 spare flops tied low | `make scan_test`, `make shrink_scan_test`, run 013 |
-| hand-off views | LEF, Liberty SS/TT/FF within 0.6 ps of the block, SPEF, SDC, pin plan | the same | the same, within 0.5 ps (run 014) | the same, within 0.5 ps | the same, within 0.5 ps | the same, within 0.5 ps | `make handoff`, runs 008 and 013 |
+| target (specification) | base (`imm`) | `imm_shrink` | `imm_shrink_eco1` | `imm_1g1` (1.1 GHz grade) | `imm_spare` | `imm_metal_eco1` | `imm_metal_eco2` | source |
+|---|---|---|---|---|---|---|---|---|
+| core_clk 1.0 GHz at SS, setup | WNS +72.4 ps, TNS 0 | WNS +72.4 ps, TNS 0 | WNS +54.5 ps, TNS 0 (run 014) | at 0.909 ns WNS +14.5 ps, TNS 0; fastest period reached 0.8945 ns; at 1.0 ns +105.5 ps (run 018) | at 0.909 ns WNS +14.5 ps, TNS 0; at 1.0 ns +105.5 ps (run 023) | at 0.909 ns WNS +13.4 ps, TNS 0; at 1.0 ns +104.4 ps (run 023) | at 0.909 ns WNS +13.35 ps, TNS 0; at 1.0 ns +104.35 ps (run 025) | sign-off, run 013 (`runs/013_worst_paths_imm.txt`) |
+| axi_clk 500 MHz at SS, setup | WNS +290.1 ps, TNS 0 | WNS +290.1 ps, TNS 0 | WNS +290.7 ps, TNS 0 (run 014) | at 1.818 ns WNS +216.3 ps, TNS 0; at 2.0 ns +290.2 ps (run 018) | at 1.818 ns WNS +215.7 ps, TNS 0; at 2.0 ns +290.2 ps (run 023) | at 1.818 ns WNS +155.0 ps (the new ID path), TNS 0; at 2.0 ns +282.6 ps (run 023) | at 1.818 ns WNS +155.0 ps, TNS 0 (run 025) | sign-off, run 013 |
+| hold at every corner, functional mode | +23.3 ps at SS, +15.1 at TT, +8.0 at FF | the same | +23.3 ps at SS, +15.1 at TT, +8.1 at FF (run 014) | +22.8 ps at SS, +11.8 at TT, +7.3 at FF | +22.8 ps at SS, +11.8 at TT, +7.3 at FF | +22.8 ps at SS, +11.8 at TT, +7.3 at FF | +22.8 ps at SS, +11.8 at TT, +7.25 at FF (run 025) | sign-off, run 013 |
+| scan shift at 100 MHz | setup +4.79 ns at SS; hold +23.3 ps at SS, +15.1 at TT, +8.0 at FF | the same | the same as functional hold; setup +4.79 ns (run 014) | setup +4.79 ns at SS; hold as functional | setup +4.79 ns at SS; hold as functional | setup +4.79 ns at SS; hold as functional | setup +4.79 ns at SS; hold as functional (run 025) | sign-off, run 013 |
+| routing on M2 to M7, clean | 0 router violations | 0 router violations; 7 nets rerouted by the ECO | 0 router violations; 256 nets rerouted by the ECO (run 014) | 0 router violations; 149 nets rerouted by the ECO | 0 router violations; 115 tie nets routed, the only nets rerouted | 0 router violations; 127 nets rerouted, those whose connections changed | 0 router violations; 39 nets rerouted, those whose connections changed (run 025) | sign-off, run 013 |
+| DRC and LVS | DRC 0 markers in the judged rules; LVS pass | the same | the same (run 014) | DRC 0 markers in the judged rules, also in the draws of seeds 2 and 3; LVS pass | DRC 0 markers in the judged rules; LVS pass | DRC 0 markers in the judged rules, also in the draws of seeds 2 and 3; LVS pass | DRC 0 markers in the judged rules; LVS pass (run 025) | sign-off, run 013 |
+| static IR drop at most 3% per rail | VDD 2.43%, VSS 2.36% | VDD 2.43%, VSS 2.35% | VDD 2.43%, VSS 2.35% (run 014) | VDD 2.68%, VSS 2.59% at 1.1 GHz | VDD 2.68%, VSS 2.59% at 1.1 GHz | VDD 2.68%, VSS 2.59% at 1.1 GHz | VDD 2.68%, VSS 2.59% at 1.1 GHz (run 025) | sign-off, run 013 |
+| power (workload, TT) | 105.8 mW, of which macros 71.0 (70 specified) and clock 8.5 | 105.8 mW | 105.8 mW (run 014) | 116.3 mW at 1.1 GHz, of which macros 78.1 (77 specified) and clock 9.3 | 116.3 mW at 1.1 GHz | 116.3 mW at 1.1 GHz | 116.3 mW at 1.1 GHz (run 025) | sign-off, run 013 |
+| clock trees within 30 ps of each other | 5.6 ps apart at SS, 2.0 at FF | the same | 6.3 ps apart at SS, 2.4 at FF (run 014) | 6.2 ps apart at SS, 2.3 at FF | 6.2 ps apart at SS, 2.3 at FF | 6.7 ps apart at SS, 2.6 at FF | 6.7 ps apart at SS, 2.6 at FF (run 025) | `make clock_report`, `make shrink_clock_report`, run 013 |
+| clock skew and insertion (SS) | core_clk registers: skew 21.9 ps, mean 297.3 ps; axi_clk: 5.4 ps, 302.9 ps | the same | core_clk registers: skew 26.2 ps, mean 297.3 ps; axi_clk: 5.9 ps, 303.5 ps (run 014) | core_clk registers: skew 26.3 ps, mean 297.3 ps; axi_clk: 5.9 ps, 303.5 ps | core_clk registers: skew 26.3 ps, mean 297.3 ps; axi_clk: 5.9 ps, 303.5 ps | core_clk registers: skew 26.8 ps, mean 297.3 ps; axi_clk: 5.4 ps, 304.0 ps | core_clk registers: skew 26.8 ps, mean 297.3 ps; axi_clk: 5.4 ps, 304.0 ps (run 025) | clock reports, run 013 |
+| slew at most 0.32 ns | worst 0.2335 ns (`hold8068/Y`); scan enable tree 0.213 ns on the flow's extraction (own bar 0.304) | the same | worst 0.267 ns (`eco1_cell058648/A1`); scan enable tree 0.213 ns (run 014) | worst 0.267 ns, the same pin; scan enable tree 0.213 ns | worst 0.267 ns, the same pin; scan enable tree 0.213 ns | worst 0.267 ns, the same pin; scan enable tree 0.213 ns | worst 0.267 ns, the same pin; scan enable tree 0.213 ns (run 025) | sign-off and `make scan_enable_slew`, run 013 |
+| about 50,000 instances (estimate) | 51,884 synthesized; 70,610 standard cells routed (taps and fill aside) | the same netlist; 70,610 routed | 51,947 synthesized from the patched RTL; 70,616 routed (run 014) | the same netlist as `imm_shrink_eco1`; 70,617 routed | the same netlist as `imm_1g1`; 70,617 routed and 1,495 spare cells | 51,917 synthesized from the twice-patched RTL; 70,617 routed and 1,495 spare cells, 67 of them in use | 51,963 synthesized from the thrice-patched RTL; 70,617 routed and 1,495 spare cells, 87 of them in use (run 025) | sign-off, run 013 |
+| outline about 2:1, 42% utilization at freeze | 336.582 x 170.640 um; 42.2% at the floorplan, 44.7% routed | 319.734 x 170.640 um (5.006% narrower); 47.1% | as `imm_shrink`; 47.1% (run 014) | as `imm_shrink`; 47.1% | as `imm_shrink`; 47.1%, spares apart (0.33% more with them) | as `imm_spare` | as `imm_spare` | floorplan checks, runs 005, 009 and 013 |
+| outline change: north, south and west pins unchanged, east pins in order and spacing |  | 0 differences on 604 pins; 4 east pins moved 16.848 um, same layer, y and 0.768 um spacing; south order unchanged | all 610 pins as in `imm_shrink` (run 014) | all 610 pins and the pin plan as in `imm_shrink_eco1` | all 610 pins and the pin plan as in `imm_1g1` | all 610 pins and the pin plan as in `imm_1g1` | all 610 pins and the pin plan as in `imm_1g1` (run 025) | `frozen` (sign-off) and `make shrink_checks`, run 013 |
+| outline change: netlist equivalent, only the eastern fifth changes |  | logic 0 changes; 1 cell moved, 0 added, 7 nets rerouted; 0 instances west of 269.265 um changed | ECO: 55 cells added, 49 removed, 0 start cells moved; equivalent to the patched RTL's synthesis (run 014) | ECO: 38 cells resized, 1 added, 15 moved, 0 removed; equivalent to the patched RTL's synthesis | ECO: 1,495 spare cells added (1,380 as the command counts them), 0 start cells moved; equivalent to the patched RTL's synthesis | metal only: 0 cells added, removed, moved or resized, base layers unchanged; equivalent to the twice-patched RTL's synthesis | metal only: 0 cells added, removed, moved or resized, base layers unchanged; equivalent to the thrice-patched RTL's synthesis (run 025) | `frozen`, `equiv` and `make shrink_checks`, run 013 |
+| SLVT at most 32% of instances | 0.6% routed | 0.6% | 0.6% (run 014) | 0.64% (443 of 69,518 core cells) | 0.64% of the function's cells; spares LVT | 0.64% of the function's cells | 0.64% of the function's cells | floorplan checks, run 013 |
+| 216 cycles per iteration at 64 lanes | 216.0 (pass gap 1.3 cycles) | the same RTL | 216.0 (run 014) | 216.0 at 0.909 ns | 216.0 at 0.909 ns | 216.0 at 0.909 ns | 216.0 at 0.909 ns (run 025) | bench, run 013 |
+| coverage 90% of lines and branches | lines 99.2%, branches 97.1% | the same | lines 99.2%, branches 97.3% (run 014) | lines 99.2%, branches 97.3% | lines 99.2%, branches 97.3% | lines 99.2%, branches 97.4% on the patched RTL | lines 99.2%, branches 97.4% on the thrice-patched RTL (run 025) | sign-off, run 013 |
+| mutants caught (85% all, 70% control) | 30 of 30, 19 of 20 (main bench alone: 96.7%, 90%) | the same | 30 of 30, 19 of 20 on the patched RTL (run 014) | 30 of 30, 19 of 20 | 30 of 30, 19 of 20 | 30 of 30, 19 of 20 on the patched RTL | 30 of 30, 19 of 20 on the thrice-patched RTL (run 025) | sign-off, runs 006 and 013; further draws in run 012 |
+| scan: 8 chains within 5% | 7 x 2,046 and 2,047 flops, one lockup latch; shift test passes | shift test passes | 7 x 2,046 and 2,049 flops; shift test passes (run 014) | chains as `imm_shrink_eco1`'s; shift test passes | chains as `imm_1g1`'s; shift test passes, 115 spare flops tied low | chains as `imm_1g1`'s; shift test passes, 115 spare flops tied low | chains as `imm_1g1`'s; shift test passes, 115 spare flops tied low (run 025) | `make scan_test`, `make shrink_scan_test`, run 013 |
+| hand-off views | LEF, Liberty SS/TT/FF within 0.6 ps of the block, SPEF, SDC, pin plan | the same | the same, within 0.5 ps (run 014) | the same, within 0.5 ps | the same, within 0.5 ps | the same, within 0.5 ps | the same (HANDOFF PASS, run 025) | `make handoff`, runs 008 and 013 |
 
 ## Building
 
@@ -351,7 +417,8 @@ The test command, which CI runs on every change (`.ci/run`), is
     make ci
 
 It checks the code tables (`make code-check`), runs the model's tests
-(`make test`), runs the four-state reset check (`make xcheck`), runs the
+(`make test`), runs the four-state reset check on every revision's RTL
+(`make xcheck_all`), runs the
 sign-off command on the sources, the testbench, its mutants and coverage
 (`make bench`), synthesizes (`make synth`), proves the netlist equal to the
 RTL (`make equiv`), takes the layout through detailed placement
@@ -427,10 +494,21 @@ checks. CI runs `early_spare`, `bench_metal_eco1` and `early_metal_eco1`;
 `imm_spare` has `imm_1g1`'s RTL and bench, whose bench CI runs as
 `bench_1g1`.
 
-`make signoff` builds all six levels, then runs the sign-off command on
-three levels at a time (`SIGNOFF_JOBS` jobs each, 3 unless set), each
-level's own checks after its round, as `doc/integration.rst` (Sign-off
-schedule) describes.
+Revision `imm_metal_eco2` is made by `make metal2_sources synth_metal_eco2
+metal_eco2 metal_eco2_gds` (`eco/metal_eco2.mk`) on `imm_metal_eco1`'s final
+database with the same steps and scripts: the patches in `eco/last_decision`
+on copies in `build/last_decision`, the changed-register check with the
+guided values of `eco/last_decision/guide.txt`, the patch's terms on the
+nearest free spares, the rewiring and the held route.
+`metal_eco2_registers`, `bench_last_decision_unpatched`, `metal_eco2_checks`,
+`metal_eco2_scan_test`, `metal_eco2_clock_report`,
+`metal_eco2_scan_enable_slew` and `metal_eco2_own_check_faults` are as for
+`imm_metal_eco1`. CI runs `bench_metal_eco2` and `early_metal_eco2`.
+
+`make signoff` builds all seven levels and runs `xcheck_all`, then runs the
+sign-off command in rounds of three, two and two levels (`SIGNOFF_JOBS`
+jobs each, 3 unless set), each round's own checks beside the next round, as
+`doc/integration.rst` (Sign-off schedule) describes.
 
 ## Tools
 
@@ -452,7 +530,7 @@ SMT solver Z3, which proves the ECO's reused nets (`scripts/eco_cones.py`).
 | `tests/` | model and code tests, unit benches, generated test cases, the four-state reset check |
 | `constraints/` | SDC for the functional and shift modes |
 | `flow/` | floorplan, pins, power grid, scan, clock and routing hooks on the stock flow, and the hand-off views |
-| `eco/` | the outline change, an ECO on the base's routed database; the patches of revision `imm_shrink_eco1` (the miscorrection interrupt) on copies of the frozen RTL and bench, and its ECO; the timing ECO of revision `imm_1g1`; the spare ECO of `imm_spare`; the patches of `imm_metal_eco1` (`eco/irq_set`) and its metal-only ECO |
+| `eco/` | the outline change, an ECO on the base's routed database; the patches of revision `imm_shrink_eco1` (the miscorrection interrupt) on copies of the frozen RTL and bench, and its ECO; the timing ECO of revision `imm_1g1`; the spare ECO of `imm_spare`; the patches of `imm_metal_eco1` (`eco/irq_set`) and of `imm_metal_eco2` (`eco/last_decision`) and their metal-only ECOs |
 | `views/` | generated abstracts, timing models and pin plans of every revision, with each one's sign-off results |
 | `scripts/` | the project's own checks and reports (floorplan, outline change, clock, scan shift, broken-input cases, pin plan, path excerpts) |
 | `signoff/` | sign-off configurations of every revision, the specification's limits of both grades and the pending list |

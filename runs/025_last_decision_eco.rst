@@ -27,6 +27,7 @@ What was run
   signoff run signoff/imm_metal_eco1.toml --only timing -j 2   (parasitics for the table below)
   make metal_eco2_registers METAL2_SIGNOFF_SPEF=.../imm_metal_eco2_record/parasitics
   make signoff_metal_eco2_own
+  signoff run signoff/imm_metal_eco2.toml --only drc --seed N -j 2   (N = 2, 3)
 
 The machine was new for this session, so every level was first rebuilt from
 the committed files: the six final DEFs came out byte-identical to release
@@ -191,7 +192,25 @@ pass. On a copy of the mended RTL without the reset of ``s_axi_bvalid`` it
 exits 1 with ``control outputs unknown in 616 cycles after reset``.
 
 A clean clone of 9c76897 with an empty HOME passed ``.ci/run`` in 1,189 s
-(19.8 min), beside the sign-off and timing runs above.
+(19.8 min), beside the sign-off and timing runs above, and a clean clone of
+59c0ff5 in 934 s (15.6 min), beside the two DRC draws below.
+
+Further DRC draws
+-----------------
+
+``signoff run signoff/imm_metal_eco2.toml --only drc --seed N -j 2`` on the
+same layout, as run 022 did on ``imm_metal_eco1``; each took 64
+minutes with the other beside it:
+
+=======  ==========================  ======================================
+seed     windows judged              result
+=======  ==========================  ======================================
+default  116 of 576 (the run above)  0 markers in the judged rules
+2        116 of 576                  0 markers in the judged rules; 53,434
+                                     in the 13 stock rules
+3        116 of 576                  0 markers in the judged rules; 51,502
+                                     in the 13 stock rules
+=======  ==========================  ======================================
 
 Not run
 -------

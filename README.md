@@ -296,7 +296,10 @@ Known weaknesses, listed with their runs:
   after another. Since 2e09e36 the builds run first and those checks four
   at a time (`CI_JOBS`): a clean clone of 2e09e36 with an empty HOME passed
   in 13.0 minutes, with the release run's last timing runs beside it (run
-  024), and a clean clone of 37f83f8 in 8.1 minutes on an idle machine. The four side by side share the 15 cores with up to 8 jobs each.
+  024), and a clean clone of 37f83f8 in 8.1 minutes on an idle machine.
+  With `imm_metal_eco2`'s bench and early checks and the four-state check
+  on four RTLs added, a clean clone of 59c0ff5 passed in 15.6 minutes
+  beside two DRC runs (run 025); it has not been timed on an idle machine. The four side by side share the 15 cores with up to 8 jobs each.
 - The pilot's build folder was rebuilt with the final site search after its
   sign-off runs, so it no longer holds the layout that they judged (run
   020).
@@ -393,7 +396,7 @@ layout of commit daed91c; no release run has judged it yet. All runs are in
 | hold at every corner, functional mode | +23.3 ps at SS, +15.1 at TT, +8.0 at FF | the same | +23.3 ps at SS, +15.1 at TT, +8.1 at FF (run 014) | +22.8 ps at SS, +11.8 at TT, +7.3 at FF | +22.8 ps at SS, +11.8 at TT, +7.3 at FF | +22.8 ps at SS, +11.8 at TT, +7.3 at FF | +22.8 ps at SS, +11.8 at TT, +7.25 at FF (run 025) | sign-off, run 013 |
 | scan shift at 100 MHz | setup +4.79 ns at SS; hold +23.3 ps at SS, +15.1 at TT, +8.0 at FF | the same | the same as functional hold; setup +4.79 ns (run 014) | setup +4.79 ns at SS; hold as functional | setup +4.79 ns at SS; hold as functional | setup +4.79 ns at SS; hold as functional | setup +4.79 ns at SS; hold as functional (run 025) | sign-off, run 013 |
 | routing on M2 to M7, clean | 0 router violations | 0 router violations; 7 nets rerouted by the ECO | 0 router violations; 256 nets rerouted by the ECO (run 014) | 0 router violations; 149 nets rerouted by the ECO | 0 router violations; 115 tie nets routed, the only nets rerouted | 0 router violations; 127 nets rerouted, those whose connections changed | 0 router violations; 39 nets rerouted, those whose connections changed (run 025) | sign-off, run 013 |
-| DRC and LVS | DRC 0 markers in the judged rules; LVS pass | the same | the same (run 014) | DRC 0 markers in the judged rules, also in the draws of seeds 2 and 3; LVS pass | DRC 0 markers in the judged rules; LVS pass | DRC 0 markers in the judged rules, also in the draws of seeds 2 and 3; LVS pass | DRC 0 markers in the judged rules; LVS pass (run 025) | sign-off, run 013 |
+| DRC and LVS | DRC 0 markers in the judged rules; LVS pass | the same | the same (run 014) | DRC 0 markers in the judged rules, also in the draws of seeds 2 and 3; LVS pass | DRC 0 markers in the judged rules; LVS pass | DRC 0 markers in the judged rules, also in the draws of seeds 2 and 3; LVS pass | DRC 0 markers in the judged rules, also in the draws of seeds 2 and 3; LVS pass (run 025) | sign-off, run 013 |
 | static IR drop at most 3% per rail | VDD 2.43%, VSS 2.36% | VDD 2.43%, VSS 2.35% | VDD 2.43%, VSS 2.35% (run 014) | VDD 2.68%, VSS 2.59% at 1.1 GHz | VDD 2.68%, VSS 2.59% at 1.1 GHz | VDD 2.68%, VSS 2.59% at 1.1 GHz | VDD 2.68%, VSS 2.59% at 1.1 GHz (run 025) | sign-off, run 013 |
 | power (workload, TT) | 105.8 mW, of which macros 71.0 (70 specified) and clock 8.5 | 105.8 mW | 105.8 mW (run 014) | 116.3 mW at 1.1 GHz, of which macros 78.1 (77 specified) and clock 9.3 | 116.3 mW at 1.1 GHz | 116.3 mW at 1.1 GHz | 116.3 mW at 1.1 GHz (run 025) | sign-off, run 013 |
 | clock trees within 30 ps of each other | 5.6 ps apart at SS, 2.0 at FF | the same | 6.3 ps apart at SS, 2.4 at FF (run 014) | 6.2 ps apart at SS, 2.3 at FF | 6.2 ps apart at SS, 2.3 at FF | 6.7 ps apart at SS, 2.6 at FF | 6.7 ps apart at SS, 2.6 at FF (run 025) | `make clock_report`, `make shrink_clock_report`, run 013 |

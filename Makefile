@@ -69,18 +69,25 @@ early: views $(FLOW_RESULTS)/3_place.def
 # imm_metal_eco1, and the hand-off views of all are written, since the
 # sign-off holds the committed views to them. The four-state reset check
 # runs on each RTL that a revision is built from. Then the seven levels are
-# signed off in three rounds of sign-off runs at SIGNOFF_JOBS jobs each,
-# three runs and then two and two, each round's own checks beside the next
-# round, and the last round's own checks last. Three runs at three jobs with
-# own checks beside them peaked at 42.8 GB of the machine's 47
-# (doc/integration.rst, Sign-off schedule). Any failure fails the target.
+# signed off in three rounds (doc/integration.rst, Sign-off schedule):
+# three whole runs at SIGNOFF_JOBS jobs each with two levels' own checks,
+# three more with three levels' own checks, and the last whole run at
+# SIGNOFF_LAST_JOBS jobs with the last two levels' own checks and the four
+# timing runs of the 1.1 GHz grade's layouts at the 1.0 GHz limits. The own
+# checks and the timing runs need only the layouts, so they fill the
+# rounds. A timing run loads one corner of about 2 GB per job and spends
+# most of its time in one single-threaded step, so the four run at
+# SIGNOFF_TIMING_JOBS jobs each; at six jobs, two of them beside a whole run
+# left 0.5 GB of the machine's 47 free. Any failure fails the target.
 SIGNOFF_JOBS ?= 3
-SIGNOFF_ROUND_1 := signoff_base_run signoff_shrink_run signoff_eco1_run
-SIGNOFF_ROUND_2 := signoff_1g1_run signoff_spare_run
-SIGNOFF_ROUND_3 := signoff_metal_eco1_run signoff_metal_eco2_run
-SIGNOFF_OWN_1 := signoff_base_own signoff_shrink_own signoff_eco1_own
-SIGNOFF_OWN_2 := signoff_1g1_own signoff_spare_own
-SIGNOFF_OWN_3 := signoff_metal_eco1_own signoff_metal_eco2_own
+SIGNOFF_LAST_JOBS ?= 6
+SIGNOFF_TIMING_JOBS ?= 1
+SIGNOFF_ROUND_1 := signoff_base_run signoff_shrink_run signoff_eco1_run \
+  signoff_metal_eco1_own signoff_metal_eco2_own
+SIGNOFF_ROUND_2 := signoff_1g1_run signoff_spare_run signoff_metal_eco1_run \
+  signoff_base_own signoff_shrink_own signoff_eco1_own
+SIGNOFF_ROUND_3 := signoff_metal_eco2_run signoff_1g1_own signoff_spare_own \
+  signoff_1g1_at_1g0 signoff_spare_at_1g0 signoff_metal_eco1_at_1g0 signoff_metal_eco2_at_1g0
 
 signoff: views gds
 	status=0; \
@@ -92,10 +99,9 @@ signoff: views gds
 	$(MAKE) --no-print-directory metal2_sources synth_metal_eco2 metal_eco2 metal_eco2_gds || status=1; \
 	$(MAKE) --no-print-directory handoff || status=1; \
 	$(MAKE) --no-print-directory -k xcheck_all || status=1; \
-	$(MAKE) --no-print-directory -k -j3 $(SIGNOFF_ROUND_1) || status=1; \
-	$(MAKE) --no-print-directory -k -j5 $(SIGNOFF_ROUND_2) $(SIGNOFF_OWN_1) || status=1; \
-	$(MAKE) --no-print-directory -k -j4 $(SIGNOFF_ROUND_3) $(SIGNOFF_OWN_2) || status=1; \
-	$(MAKE) --no-print-directory -k -j2 $(SIGNOFF_OWN_3) || status=1; \
+	$(MAKE) --no-print-directory -k -j5 $(SIGNOFF_ROUND_1) || status=1; \
+	$(MAKE) --no-print-directory -k -j6 $(SIGNOFF_ROUND_2) || status=1; \
+	$(MAKE) --no-print-directory -k -j7 $(SIGNOFF_ROUND_3) SIGNOFF_JOBS=$(SIGNOFF_LAST_JOBS) || status=1; \
 	exit $$status
 
 # Continuous integration: the builds one after another, the four-state

@@ -178,7 +178,7 @@ METAL_FLOORPLAN_ARGS = $(SHRINK_FLOORPLAN_ARGS) --chains $(METAL_RESULTS)/scan_c
 METAL_PINS = $(FLOW_ROOT)/build/metal_eco1_checks
 
 .PHONY: metal_eco1_checks metal_eco1_scan_test metal_eco1_clock_report metal_eco1_scan_enable_slew \
-  metal_eco1_own_check_faults signoff_metal_eco1_run signoff_metal_eco1_own signoff_metal_eco1
+  metal_eco1_own_check_faults signoff_metal_eco1_run signoff_metal_eco1_at_1g0 signoff_metal_eco1_own signoff_metal_eco1
 
 metal_eco1_checks: $(METAL_RESULTS)/6_final.def
 	python3 $(FLOW_ROOT)/scripts/compare_def.py --metal-only --before $(SPARE_RESULTS)/6_final.def \
@@ -220,10 +220,13 @@ metal_eco1_own_check_faults: $(METAL_RESULTS)/6_final.def $(METAL_RESULTS)/6_fin
 	  --verilator "$(SCAN_VERILATOR)"
 
 signoff_metal_eco1_run: views $(METAL_RESULTS)/6_final.gds
-	status=0; \
-	$(SIGNOFF) run signoff/imm_metal_eco1.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out build/signoff/imm_metal_eco1 || status=1; \
-	$(SIGNOFF) run signoff/imm_metal_eco1_at_1g0.toml --only timing -j $(SIGNOFF_JOBS) --out build/signoff/imm_metal_eco1_at_1g0 || status=1; \
-	exit $$status
+	$(SIGNOFF) run signoff/imm_metal_eco1.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out build/signoff/imm_metal_eco1
+
+# The same layout against the released 1.0 GHz limits, timing only, at
+# SIGNOFF_TIMING_JOBS jobs; it needs the layout alone, so make signoff
+# runs it beside other runs
+signoff_metal_eco1_at_1g0: views $(METAL_RESULTS)/6_final.gds
+	$(SIGNOFF) run signoff/imm_metal_eco1_at_1g0.toml --only timing -j $(SIGNOFF_TIMING_JOBS) --out build/signoff/imm_metal_eco1_at_1g0
 
 signoff_metal_eco1_own: $(METAL_RESULTS)/6_final.gds
 	status=0; \
@@ -237,6 +240,7 @@ signoff_metal_eco1_own: $(METAL_RESULTS)/6_final.gds
 signoff_metal_eco1:
 	status=0; \
 	$(MAKE) --no-print-directory signoff_metal_eco1_run || status=1; \
+	$(MAKE) --no-print-directory signoff_metal_eco1_at_1g0 || status=1; \
 	$(MAKE) --no-print-directory signoff_metal_eco1_own || status=1; \
 	exit $$status
 

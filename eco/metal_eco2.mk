@@ -159,7 +159,7 @@ METAL2_FLOORPLAN_ARGS = $(SHRINK_FLOORPLAN_ARGS) --chains $(METAL2_RESULTS)/scan
 METAL2_PINS = $(FLOW_ROOT)/build/metal_eco2_checks
 
 .PHONY: metal_eco2_checks metal_eco2_scan_test metal_eco2_clock_report metal_eco2_scan_enable_slew \
-  metal_eco2_own_check_faults signoff_metal_eco2_run signoff_metal_eco2_own signoff_metal_eco2
+  metal_eco2_own_check_faults signoff_metal_eco2_run signoff_metal_eco2_at_1g0 signoff_metal_eco2_own signoff_metal_eco2
 
 metal_eco2_checks: $(METAL2_RESULTS)/6_final.def
 	python3 $(FLOW_ROOT)/scripts/compare_def.py --metal-only --before $(METAL_RESULTS)/6_final.def \
@@ -201,10 +201,13 @@ metal_eco2_own_check_faults: $(METAL2_RESULTS)/6_final.def $(METAL2_RESULTS)/6_f
 	  --verilator "$(SCAN_VERILATOR)"
 
 signoff_metal_eco2_run: views $(METAL2_RESULTS)/6_final.gds
-	status=0; \
-	$(SIGNOFF) run signoff/imm_metal_eco2.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out build/signoff/imm_metal_eco2 || status=1; \
-	$(SIGNOFF) run signoff/imm_metal_eco2_at_1g0.toml --only timing -j $(SIGNOFF_JOBS) --out build/signoff/imm_metal_eco2_at_1g0 || status=1; \
-	exit $$status
+	$(SIGNOFF) run signoff/imm_metal_eco2.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out build/signoff/imm_metal_eco2
+
+# The same layout against the released 1.0 GHz limits, timing only, at
+# SIGNOFF_TIMING_JOBS jobs; it needs the layout alone, so make signoff
+# runs it beside other runs
+signoff_metal_eco2_at_1g0: views $(METAL2_RESULTS)/6_final.gds
+	$(SIGNOFF) run signoff/imm_metal_eco2_at_1g0.toml --only timing -j $(SIGNOFF_TIMING_JOBS) --out build/signoff/imm_metal_eco2_at_1g0
 
 signoff_metal_eco2_own: $(METAL2_RESULTS)/6_final.gds
 	status=0; \
@@ -218,6 +221,7 @@ signoff_metal_eco2_own: $(METAL2_RESULTS)/6_final.gds
 signoff_metal_eco2:
 	status=0; \
 	$(MAKE) --no-print-directory signoff_metal_eco2_run || status=1; \
+	$(MAKE) --no-print-directory signoff_metal_eco2_at_1g0 || status=1; \
 	$(MAKE) --no-print-directory signoff_metal_eco2_own || status=1; \
 	exit $$status
 

@@ -136,7 +136,7 @@ SPARE_FLOORPLAN_ARGS = $(SHRINK_FLOORPLAN_ARGS) --chains $(SPARE_RESULTS)/scan_c
 SPARE_PINS = $(FLOW_ROOT)/build/spare_checks
 
 .PHONY: spare_checks spare_scan_test spare_clock_report spare_scan_enable_slew spare_own_check_faults \
-  signoff_spare_run signoff_spare_own signoff_spare
+  signoff_spare_run signoff_spare_at_1g0 signoff_spare_own signoff_spare
 
 spare_checks: $(SPARE_RESULTS)/6_final.def
 	python3 $(FLOW_ROOT)/scripts/compare_def.py --spares --before $(GRADE_RESULTS)/6_final.def \
@@ -178,14 +178,17 @@ spare_own_check_faults: $(SPARE_RESULTS)/6_final.def $(SPARE_RESULTS)/6_final.v
 	  --liberty $(SCAN_LIBERTY) --models $(wildcard $(FLOW_ROOT)/rtl/models/*.sv) \
 	  --verilator "$(SCAN_VERILATOR)"
 
-# Sign-off of the revision and its layout at the 1.0 GHz grade's limits,
-# then its own checks, which make signoff may run beside other levels'
-# sign-off runs
+# Sign-off of the revision against the 1.1 GHz grade's limits; its layout
+# at the 1.0 GHz limits and its own checks are targets of their own, which
+# make signoff runs beside other levels' sign-off runs
 signoff_spare_run: views $(SPARE_RESULTS)/6_final.gds
-	status=0; \
-	$(SIGNOFF) run signoff/imm_spare.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out build/signoff/imm_spare || status=1; \
-	$(SIGNOFF) run signoff/imm_spare_at_1g0.toml --only timing -j $(SIGNOFF_JOBS) --out build/signoff/imm_spare_at_1g0 || status=1; \
-	exit $$status
+	$(SIGNOFF) run signoff/imm_spare.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out build/signoff/imm_spare
+
+# The same layout against the released 1.0 GHz limits, timing only, at
+# SIGNOFF_TIMING_JOBS jobs; it needs the layout alone, so make signoff
+# runs it beside other runs
+signoff_spare_at_1g0: views $(SPARE_RESULTS)/6_final.gds
+	$(SIGNOFF) run signoff/imm_spare_at_1g0.toml --only timing -j $(SIGNOFF_TIMING_JOBS) --out build/signoff/imm_spare_at_1g0
 
 signoff_spare_own: $(SPARE_RESULTS)/6_final.gds
 	status=0; \
@@ -199,5 +202,6 @@ signoff_spare_own: $(SPARE_RESULTS)/6_final.gds
 signoff_spare:
 	status=0; \
 	$(MAKE) --no-print-directory signoff_spare_run || status=1; \
+	$(MAKE) --no-print-directory signoff_spare_at_1g0 || status=1; \
 	$(MAKE) --no-print-directory signoff_spare_own || status=1; \
 	exit $$status

@@ -127,7 +127,7 @@ GRADE_CHANGE_LISTS = $(addprefix $(GRADE_REPORTS)/,9_1_setup_cells.txt 9_2_hold_
 GRADE_PINS = $(FLOW_ROOT)/build/grade_checks
 
 .PHONY: 1g1_checks 1g1_scan_test 1g1_clock_report 1g1_scan_enable_slew 1g1_own_check_faults 1g1_picture \
-  1g1_timing signoff_1g1 signoff_1g1_run signoff_1g1_own
+  1g1_timing signoff_1g1 signoff_1g1_run signoff_1g1_at_1g0 signoff_1g1_own
 
 1g1_checks: $(GRADE_RESULTS)/6_final.def
 	python3 $(FLOW_ROOT)/scripts/compare_def.py --before $(ECO1_RESULTS)/6_final.def \
@@ -178,14 +178,18 @@ GRADE_PINS = $(FLOW_ROOT)/build/grade_checks
 signoff_1g1: views $(GRADE_RESULTS)/6_final.gds
 	status=0; \
 	$(MAKE) --no-print-directory signoff_1g1_run || status=1; \
+	$(MAKE) --no-print-directory signoff_1g1_at_1g0 || status=1; \
 	$(MAKE) --no-print-directory signoff_1g1_own || status=1; \
 	exit $$status
 
 signoff_1g1_run: views $(GRADE_RESULTS)/6_final.gds
-	status=0; \
-	$(SIGNOFF) run signoff/imm_1g1.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out build/signoff/imm_1g1 || status=1; \
-	$(SIGNOFF) run signoff/imm_1g1_at_1g0.toml --only timing -j $(SIGNOFF_JOBS) --out build/signoff/imm_1g1_at_1g0 || status=1; \
-	exit $$status
+	$(SIGNOFF) run signoff/imm_1g1.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out build/signoff/imm_1g1
+
+# The same layout against the released 1.0 GHz limits, timing only, at
+# SIGNOFF_TIMING_JOBS jobs; it needs the layout alone, so make signoff
+# runs it beside other runs
+signoff_1g1_at_1g0: views $(GRADE_RESULTS)/6_final.gds
+	$(SIGNOFF) run signoff/imm_1g1_at_1g0.toml --only timing -j $(SIGNOFF_TIMING_JOBS) --out build/signoff/imm_1g1_at_1g0
 
 signoff_1g1_own: $(GRADE_RESULTS)/6_final.gds
 	status=0; \

@@ -398,16 +398,17 @@ Runs named ``test=...`` are testbench runs. The others are runs of the flow.
        a DRC run were killed for memory (run 019), and the release target's
        end was not shown to fit a session.
      - high
-     - The six builds come first, then two rounds of three sign-off runs at
-       three jobs, each round's own checks beside the next round, and the
-       release run starts first in a session. The schedule is written from
-       measured memory in the integration notes.
-     - run 024, the release run of release 4.0: all six levels, their own
-       checks and the 1.0 GHz timing runs in one ``make signoff`` from a
-       clean checkout, ended after 4 h 55 min inside the session with its
-       exit status recorded (2: one own-check step stopped on a
-       half-written source-date record, since fixed, and passed alone on
-       the same build); memory peaked at 42.8 GB of 47
+     - The builds come first, then three rounds: three whole runs at
+       three jobs, three more, and the last at six jobs, with the own
+       checks and the 1.0 GHz timing runs (at one job each) beside them.
+       The release run starts first in a session. The schedule is written
+       from measured time and memory in the integration notes.
+     - run 024, the release run of release 4.0: all six levels in one
+       ``make signoff`` from a clean checkout, 4 h 55 min, memory at most
+       42.8 GB of 47. Open for seven levels: run 026 was stopped after two
+       rounds, when the earlier schedule's timing runs inside each round
+       projected its end at about 7.5 hours; the new schedule has not run
+       whole
    * - W5
      - The released bench expects offset 0x0024 to be unmapped, and its
        write with all strobes would set every ``IRQ_STATUS`` bit on the

@@ -326,29 +326,53 @@ the workload at TT and a static drop of 2.68% and 2.59%, the figures of
 Sign-off schedule
 ~~~~~~~~~~~~~~~~~
 
-``make signoff`` rebuilds the seven revisions first and runs the four-state
-reset check on each RTL they are built from, then runs the sign-off command
-at three jobs each (``SIGNOFF_JOBS``): ``imm``, ``imm_shrink`` and
-``imm_shrink_eco1`` first, then ``imm_1g1`` and ``imm_spare`` with the first
-three's own checks beside them, then ``imm_metal_eco1`` and
-``imm_metal_eco2`` with those two's own checks beside them, and the last
-two's own checks at the end. The timing runs of the 1.1 GHz grade's layouts
-at the 1.0 GHz limits follow their whole runs. The seven-level target has
-not run yet; from the rounds of run 024 it should take about 5.5 hours. In
-the release run of release 4.0 (run 024), with six levels in two rounds of
-three, from a clean checkout, the builds and
-views took 22 minutes, the first round 99 minutes, the second 113, and the
-1.0 GHz timing runs and last own checks 61 minutes: 4 h 55 min in all. It
-exited with status 2, since one own-check step stopped on a half-written
-source-date record (fixed since, ``scripts/keep_dates.py``); the step passed
-when run alone on the same build. Most of a round is the DRC deck and the mutants. The
-memory in use, sampled every 60 s, peaked at 39.2 GB of the machine's 47 in
-the first round and at 42.8 GB early in the second, with the first round's
-own checks beside it; before, three runs at 5, 4 and 3 jobs with two
-levels' own checks and a CI run had peaked at 36.5 GB (runs 021 and 022),
-and four runs with a DRC run beside them were killed for memory (run 019).
-So the target is started first in a session, with nothing else heavy beside
-it until its last sign-off run has ended.
+``make signoff`` rebuilds the seven revisions first, writes their hand-off
+views and runs the four-state reset check on each RTL they are built from,
+then runs the sign-off command in three rounds:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 45 45
+
+   * - round
+     - whole runs
+     - beside them
+   * - 1
+     - ``imm``, ``imm_shrink``, ``imm_shrink_eco1`` at ``SIGNOFF_JOBS`` (3)
+     - own checks of ``imm_metal_eco1`` and ``imm_metal_eco2``
+   * - 2
+     - ``imm_1g1``, ``imm_spare``, ``imm_metal_eco1`` at 3 jobs
+     - own checks of ``imm``, ``imm_shrink`` and ``imm_shrink_eco1``
+   * - 3
+     - ``imm_metal_eco2`` at ``SIGNOFF_LAST_JOBS`` (6)
+     - own checks of ``imm_1g1`` and ``imm_spare``; the timing runs of the
+       four layouts of the 1.1 GHz grade at the 1.0 GHz limits, at
+       ``SIGNOFF_TIMING_JOBS`` (1) each
+
+The own checks and the timing runs need only the layouts, so they fill
+the rounds. A timing run at the 1.0 GHz limits spends most of its time in
+two single-threaded steps, and loads one corner of about 2 GB for each of
+its jobs. Most of a whole run is the DRC deck and the mutants.
+
+What was measured (runs 024 and 026): the builds, views and four-state
+checks take 19 minutes from a clean checkout. Three whole runs at three
+jobs took 90 minutes and peaked at 36.8 GB of the machine's 47 (run 026,
+round 1); with three own checks beside them, 113 minutes and 42.8 GB (run
+024, round 2). A whole run at six jobs with four own checks and the timing
+runs beside it took 69 minutes (run 026); the timing runs at one job each
+are not yet measured. The whole target in this form has not run; from
+these rounds it should take about 5 hours.
+
+Before, each timing run followed its layout's whole run inside a round,
+and the machine waited for two of them at a load of 2 on 15 cores after
+each round of the 1.1 GHz grade: run 026 was stopped after two rounds, when
+its end could be projected at about 7.5 hours. Four whole runs with a DRC
+run beside them were killed for memory (run 019), and two timing runs at
+six jobs beside a whole run at six left 0.5 GB free (run 026). So the
+target is started first in a session, with nothing else heavy beside it,
+from a clone that stands where the sign-off command finds the
+specification's locked files: otherwise its ``lock`` check is not
+applicable, as in run 026.
 
 Pins
 ----

@@ -49,8 +49,8 @@ configurations, pending list and recorded figures that its release run
 read. From release 4.0 on, the chip's database is `imm_spare` in its base
 layers and `imm_metal_eco1` in its metal layers. Later commits add the
 CI schedule, the source-date fix, revision `imm_metal_eco2`, the four-state
-reset check on every revision's RTL, the reference model's same-cycle rule
-and the documents' corrections.
+reset check on every revision's RTL, the reference model's same-cycle rule,
+the documents' corrections and the sign-off schedule of `make signoff`.
 
 **The capture fault and its mend.** In `imm`, `imm_shrink`,
 `imm_shrink_eco1`, `imm_1g1`, `imm_spare` and `imm_metal_eco1` a due LLR
@@ -71,9 +71,10 @@ figures equal `imm_metal_eco1`'s, and the changed registers keep at least
 +99.5 ps of setup at SS on the sign-off's parasitics. A first build took
 the late-capture term from two late data nets and missed setup by 494 ps;
 the final term is built from four nets of the capture logic that settle
-early. No clean-checkout `make signoff` of the seven levels has run, so it
-is not signed off at the release bars, and release 4.0 remains the
-released database.
+early. No clean-checkout `make signoff` of the seven levels has run
+whole (run 026 was stopped after two rounds), so release 4.0 remains the
+released database. A whole run at the release bars from a clean build of
+0192bb5, outside `make signoff`, passed (run 026).
 
 **The six revisions of release 4.0 are signed off.** A `make signoff` from a clean checkout
 of 9f9cafb, with `SIGNOFF_FLAGS=--release`, rebuilt the six layouts to GDS
@@ -233,13 +234,22 @@ Closed:
 Open:
 
 - A clean-checkout `make signoff` of the seven levels, which would sign off
-  `imm_metal_eco2` at the release bars and record the target's exit status.
-  It has not run: from run 024's rounds it should take about 5.5 hours,
-  longer than was left in the session after the change. Run 024 exited with
-  status 2 because one own-check step (`make metal_eco1_clock_report`)
-  stopped on a half-written source-date record, not on a check; the fix
-  (98336bf) passed 150 side-by-side starts of the script, but the whole
-  target has not run since.
+  `imm_metal_eco2` at the release bars in the target and record its exit
+  status. Run 026 started it from a clean clone of 0192bb5: the builds
+  gave the same seven final DEFs, hand-off and the four-state checks
+  passed, and the whole runs of `imm`, `imm_shrink`, `imm_shrink_eco1`,
+  `imm_1g1` and `imm_spare` gave SIGNOFF PASS at the release bars, with
+  round 1's own checks passing. It was stopped after two rounds, since the
+  1.0 GHz timing runs inside each round projected its end at about 7.5
+  hours. Its `lock` check was not applicable, since the clone stood where
+  the locked files were not found; lock-only runs afterwards passed. The
+  rounds are rescheduled (timing runs and own checks beside the whole runs,
+  about 5 hours expected); the new schedule has not run whole.
+  From the same clean build, a whole run of `imm_metal_eco2` with
+  `--release` gave SIGNOFF PASS (31 passed, `lock` and the record check
+  among them), its 1.0 GHz timing run passed, and the own checks of
+  `imm_1g1`, `imm_spare`, `imm_metal_eco1` and `imm_metal_eco2` passed,
+  all run outside the target.
 - Six survivors of the further mutant draws change nothing that a port or a
   stated rule shows, and stay listed with the reason in run 012 (one of them
   is an equivalent mutant that the command did not prove). The further DRC
@@ -252,12 +262,12 @@ The first clean-checkout `make signoff` of three levels (e01d99e, run
 014) was killed for lack of memory on `imm_shrink_eco1` while a CI run
 shared the machine, and in run 019 an attempt at four levels of 3 jobs lost
 two of its runs to the out-of-memory killer. `make signoff` now runs the
-sign-off command on three levels at a time at `SIGNOFF_JOBS` jobs each (3
-unless set), the first round's own checks beside the second round; three
-sign-off runs, two levels' own checks and a CI run peaked at 36.5 GB of 47
-(runs 021 and 022), and in the release run three sign-off runs with the
-first round's three own checks peaked at 42.8 GB (run 024), so nothing heavy
-runs beside the target.
+sign-off command in three rounds: three levels at `SIGNOFF_JOBS` jobs each
+(3 unless set), three more, and the last at `SIGNOFF_LAST_JOBS` (6), with
+the own checks and the four 1.0 GHz timing runs (one job each) beside them
+(integration notes, Sign-off schedule). Three whole runs with three own
+checks peaked at 42.8 GB of 47 (run 024), so nothing heavy runs beside the
+target.
 
 Known weaknesses, listed with their runs:
 

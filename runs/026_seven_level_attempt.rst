@@ -211,3 +211,10 @@ minutes here, 63 in run 025), so round 3 should take about 80 minutes at
 about 35 GB. With the builds, hand-off and four-state checks
 (19 minutes) the target should take about 5 hours (19 + 93 + 113 + 80 minutes). It has
 not run yet.
+
+CI
+--
+
+A clean clone of c7831b7 (the new schedule) with an empty HOME passed
+``.ci/run`` in 826 s (13.8 minutes), started in the last minute of the
+``imm_metal_eco2`` whole run above, with the machine otherwise idle.

@@ -309,7 +309,9 @@ Known weaknesses, listed with their runs:
   024), and a clean clone of 37f83f8 in 8.1 minutes on an idle machine.
   With `imm_metal_eco2`'s bench and early checks and the four-state check
   on four RTLs added, a clean clone of 59c0ff5 passed in 15.6 minutes
-  beside two DRC runs (run 025); it has not been timed on an idle machine. The four side by side share the 15 cores with up to 8 jobs each.
+  beside two DRC runs (run 025), and a clean clone of c7831b7 in 13.8
+  minutes (826 s) on a machine idle but for the last minute of a sign-off
+  run (run 026). The four side by side share the 15 cores with up to 8 jobs each.
 - The pilot's build folder was rebuilt with the final site search after its
   sign-off runs, so it no longer holds the layout that they judged (run
   020).

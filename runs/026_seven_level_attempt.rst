@@ -94,9 +94,8 @@ The lock check
 --------------
 
 The clone stood in a folder beside which the specification's locked files
-were not found, so all five whole runs printed::
-
-  N/A   lock         there is no ../shared/lock, so nothing was compared
+were not found, so in all five whole runs the ``lock`` check printed
+``N/A``, with the note that nothing was compared.
 
 The locked files were made reachable from the clone's folder at 03:24.
 ``signoff run CONFIG --only lock`` of each of the five configurations in

@@ -25,3 +25,4 @@ run,date,commit,stage reached,setup WNS core_clk ps,setup WNS axi_clk ps,setup T
 024,2026-12-23,"9f9cafb (clean make signoff with --release; release 4.0)","clean-checkout make signoff of all six levels at the release bars (SIGNOFF PASS on all six), the 1.0 GHz timing runs and own checks; exit status 2, one own-check step stopped on a half-written source-date record and passed alone on the same build",+72.4 / +72.4 / +54.5 / +14.5 / +14.5 / +13.4 (func SS; last three at 0.909 ns),+290.1 / +290.1 / +290.7 / +216.3 / +215.7 / +155.0 (func SS),0,+8.0 / +8.0 / +8.1 / +7.3 / +7.3 / +7.3 (FF),none (rebuilt; final DEFs as in runs 019 to 022),0 (router); DRC 0 judged markers (all six),55262 / 52460 / 52460 / 52460 / 52460 / 52460,44.7 / 47.1 / 47.1 / 47.1 / 47.1 / 47.1 (routed; spares apart),70610 / 70610 / 70616 / 70617 / 70617 / 70617 routed function cells; 1495 spare cells in the last two,runs/024_release_4_0.rst
 025,2026-12-24,"daed91c / 9c76897 (layout built in the working tree from the same files; a clean clone of 9c76897 rebuilt it)","revision imm_metal_eco2 (make metal_eco2): a due start in the last decision beat dropped, on 20 spares, 39 nets; whole sign-off run with --record (SIGNOFF PASS, 30 passed), 1.0 GHz timing group passes, own checks pass; two earlier builds missed setup by 494.3 and 194.2 ps",+13.35 (func SS),+155.0 (func SS),0,+7.25 (FF),none (held route of the 39 changed nets),0 (router); DRC 0 judged markers,52460,47.1 (routed; spares apart),"70617 routed function cells and 1495 spare cells, 87 in use",runs/025_last_decision_eco.rst
 026,2026-12-24,"0192bb5 (clean clone; make signoff with --release, stopped after two rounds)","seven-level make signoff: same seven final DEFs, hand-off and four-state checks pass; SIGNOFF PASS at the release bars on imm, imm_shrink, imm_shrink_eco1, imm_1g1 and imm_spare (lock not applicable), round 1 own checks pass; stopped at 05:31 with its end projected at 7.5 h; then outside the target: imm_metal_eco2 whole --release run SIGNOFF PASS (31 passed), 1.0 GHz timing of imm_1g1, imm_spare and imm_metal_eco2 pass, four levels' own checks pass; make signoff rescheduled",+72.4 / +72.4 / +54.5 / +14.5 / +14.5 / +13.35 (func SS; last three at 0.909 ns),+290.1 / +290.1 / +290.7 / +216.3 / +215.7 / +155.0 (func SS; record check against runs 013 to 025),0,+8.0 / +8.0 / +8.1 / +7.3 / +7.3 / +7.25 (FF),none (rebuilt; final DEFs as in runs 019 to 025),0 (router); DRC 0 judged markers (all six),55262 / 52460 / 52460 / 52460 / 52460 / 52460,44.7 / 47.1 / 47.1 / 47.1 / 47.1 / 47.1 (routed; spares apart),70610 / 70610 / 70616 / 70617 / 70617 / 70617 routed function cells; 1495 spare cells in the last two,runs/026_seven_level_attempt.rst
+027,2026-12-24,"6eb6b0f (clean make signoff with --release; release 5.0)","clean-checkout make signoff of all seven levels at the release bars (SIGNOFF PASS on all seven, lock passed), four-state checks on four RTLs, the four 1.0 GHz timing runs and every level's own checks; exit status 0 after 4 h 58 min",+72.4 / +72.4 / +54.5 / +14.5 / +14.5 / +13.4 / +13.35 (func SS; last four at 0.909 ns),+290.1 / +290.1 / +290.7 / +216.3 / +215.7 / +155.0 / +155.0 (func SS; record check against runs 013 to 025),0,+8.0 / +8.0 / +8.1 / +7.3 / +7.3 / +7.3 / +7.25 (FF),none (rebuilt; final DEFs as in runs 019 to 025),0 (router); DRC 0 judged markers (all seven),55262 / 52460 / 52460 / 52460 / 52460 / 52460 / 52460,44.7 / 47.1 / 47.1 / 47.1 / 47.1 / 47.1 / 47.1 (routed; spares apart),70610 / 70610 / 70616 / 70617 / 70617 / 70617 / 70617 routed function cells; 1495 spare cells in the last three,runs/027_release_5_0.rst

@@ -403,12 +403,11 @@ Runs named ``test=...`` are testbench runs. The others are runs of the flow.
        checks and the 1.0 GHz timing runs (at one job each) beside them.
        The release run starts first in a session. The schedule is written
        from measured time and memory in the integration notes.
-     - run 024, the release run of release 4.0: all six levels in one
-       ``make signoff`` from a clean checkout, 4 h 55 min, memory at most
-       42.8 GB of 47. Open for seven levels: run 026 was stopped after two
-       rounds, when the earlier schedule's timing runs inside each round
-       projected its end at about 7.5 hours; the new schedule has not run
-       whole
+     - run 027, the release run of release 5.0: all seven levels in one
+       ``make signoff`` from a clean checkout, 4 h 58 min, memory at most
+       40.3 GB of 47, exit status 0 (run 024 did six levels in
+       4 h 55 min; run 026, on an earlier schedule with the timing runs
+       inside each round, was stopped after two rounds)
    * - W5
      - The released bench expects offset 0x0024 to be unmapped, and its
        write with all strobes would set every ``IRQ_STATUS`` bit on the
@@ -430,4 +429,6 @@ Runs named ``test=...`` are testbench runs. The others are runs of the flow.
        ``imm_metal_eco2`` drops that start in metal only. The earlier
        revisions keep the fault.
      - ``test=last_decision`` (fails on ``imm_metal_eco1``'s RTL, passes on
-       the mended RTL), the assertion in the capture unit, run 025
+       the mended RTL), the assertion in the capture unit, run 025;
+       ``imm_metal_eco2`` signed off at the release bars in the release
+       run of release 5.0 (run 027)

@@ -16,19 +16,19 @@ in the design plan.
 Revisions
 ---------
 
-Release 4.0 is commit 9f9cafb (run 024). From release 4.0 on, the chip's
-database of the block is revision
-``imm_spare`` in its base layers and revision ``imm_metal_eco1`` in its metal
-and via layers. ``imm_spare`` is ``imm_1g1`` with 115 groups of spare cells
-in empty sites, and ``imm_metal_eco1`` is ``imm_spare`` with the interrupt
-test register ``IRQ_SET`` made by rewiring spare cells; both are described
-in their own sections below. Later fixes after the base layers are frozen
-are made the same way, in metal only, on the spares that remain.
-Revision ``imm_metal_eco2`` is the first such fix: ``imm_metal_eco1`` with
-the capture unit's mend for a due start in the last decision beat (section
-Revision imm_metal_eco2 below). It is signed off in a whole run (run 025)
-but has not yet been through a release run, so release 4.0 stays the
-released database until then.
+Release 5.0 is commit 6eb6b0f (run 027). From release 5.0 on, the chip's
+database of the block is revision ``imm_spare`` in its base layers and
+revision ``imm_metal_eco2`` in its metal and via layers. ``imm_spare`` is
+``imm_1g1`` with 115 groups of spare cells in empty sites, and
+``imm_metal_eco1`` is ``imm_spare`` with the interrupt test register
+``IRQ_SET`` made by rewiring spare cells; both are described in their own
+sections below. Later fixes after the base layers are frozen are made the
+same way, in metal only, on the spares that remain. Revision
+``imm_metal_eco2`` is the first such fix: ``imm_metal_eco1`` with the
+capture unit's mend for a due start in the last decision beat (section
+Revision imm_metal_eco2 below). Release 4.0 (commit 9f9cafb, run 024) had
+the same base layers with ``imm_metal_eco1``'s metal and via layers, and so
+the capture fault.
 
 Before release 4.0 the chip used revision ``imm_1g1`` for both grades: at 1.1 GHz
 (``core_clk`` 0.909 ns, ``axi_clk`` 1.818 ns) and at 1.0 GHz. It is
@@ -317,7 +317,8 @@ cycle.
 
 Ports, pins, pin plan, chain list and clock trees are ``imm_1g1``'s, and
 the views in ``views/imm_metal_eco2/`` are written at the 1.1 GHz
-constraints. Its whole sign-off run (run 025) gave setup +13.35 ps at SS at
+constraints. It was signed off at the release bars in the release run of
+release 5.0 (run 027). Its whole sign-off run with ``--record`` (run 025) gave setup +13.35 ps at SS at
 0.909 ns, +104.35 ps at the 1.0 GHz limits, hold +7.25 ps at FF, 116.3 mW on
 the workload at TT and a static drop of 2.68% and 2.59%, the figures of
 ``imm_metal_eco1`` in run 022 to the tenth of a picosecond that run gave.
@@ -354,25 +355,43 @@ the rounds. A timing run at the 1.0 GHz limits spends most of its time in
 two single-threaded steps, and loads one corner of about 2 GB for each of
 its jobs. Most of a whole run is the DRC deck and the mutants.
 
-What was measured (runs 024 and 026): the builds, views and four-state
-checks take 19 minutes from a clean checkout. Three whole runs at three
-jobs took 90 minutes and peaked at 36.8 GB of the machine's 47 (run 026,
-round 1); with three own checks beside them, 113 minutes and 42.8 GB (run
-024, round 2). A whole run at six jobs with four own checks and the timing
-runs beside it took 69 minutes (run 026); the timing runs at one job each
-are not yet measured. The whole target in this form has not run; from
-these rounds it should take about 5 hours.
+What was measured (run 027, the release run of release 5.0, from a clean
+checkout of 6eb6b0f):
 
-Before, each timing run followed its layout's whole run inside a round,
-and the machine waited for two of them at a load of 2 on 15 cores after
-each round of the 1.1 GHz grade: run 026 was stopped after two rounds, when
-its end could be projected at about 7.5 hours. Four whole runs with a DRC
-run beside them were killed for memory (run 019), and two timing runs at
-six jobs beside a whole run at six left 0.5 GB free (run 026). So the
-target is started first in a session, with nothing else heavy beside it,
-from a clone that stands where the sign-off command finds the
-specification's locked files: otherwise its ``lock`` check is not
-applicable, as in run 026.
+.. list-table::
+   :header-rows: 1
+   :widths: 30 20 20 30
+
+   * - step
+     - minutes
+     - memory peak (GB of 47)
+     - ended
+   * - builds, views, four-state checks
+     - 25
+     - 1.9
+     - 08:54:37
+   * - round 1
+     - 108
+     - 40.3
+     - 10:43:04
+   * - round 2
+     - 110
+     - 37.6
+     - 12:32:48
+   * - round 3
+     - 56
+     - 26.6
+     - 13:28:26
+
+The whole target took 4 h 58 min and exited with status 0. In round 3 a
+timing run at one job took about 55 minutes.
+
+Four whole runs with a DRC run beside them were killed for memory (run
+019), and two timing runs at six jobs beside a whole run at six left 0.5 GB
+free (run 026), so the timing runs run at one job each. The target is
+started first in a session, with nothing else heavy beside it, from a clone
+that stands where the sign-off command finds the specification's locked
+files: otherwise its ``lock`` check is not applicable, as in run 026.
 
 Pins
 ----

@@ -1197,7 +1197,9 @@ already there. Two revisions give the block that ability and use it once.
 sites of its routed database, and its base layers are the chip's from
 release 4.0 on. ``imm_metal_eco1`` is ``imm_spare`` with the interrupt test
 register ``IRQ_SET`` and ID 0x494D4D03 made in metal and via layers only.
-Both are held to the 1.1 GHz grade's limits, and both layouts also meet the
+A third, ``imm_metal_eco2`` (section Second metal-only change), uses the
+spares again, and its metal and via layers are the chip's from release 5.0
+on. All are held to the 1.1 GHz grade's limits, and all three layouts also meet the
 1.0 GHz limits, since the chip uses one layout for both grades.
 
 Spare groups

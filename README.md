@@ -19,14 +19,13 @@ is `imm_shrink_eco1` closed at 1.1 GHz by a timing ECO on its routed
 database, and meets the 1.0 GHz limits too. Revision `imm_spare` is
 `imm_1g1` with 115 groups of spare cells in empty sites, and revision
 `imm_metal_eco1` adds the interrupt test register `IRQ_SET` and ID
-0x494D4D03 to it in metal and via layers only, by rewiring spare cells. From
-release 4.0 on, the chip's database is `imm_spare` in its base layers and
-`imm_metal_eco1` in its metal layers, for both grades. Revision
-`imm_metal_eco2` mends, again in metal only, a capture fault that all
-earlier revisions have: a due LLR start in the cycle of the waiting
+0x494D4D03 to it in metal and via layers only, by rewiring spare cells.
+Revision `imm_metal_eco2` mends, again in metal only, a capture fault that
+all earlier revisions have: a due LLR start in the cycle of the waiting
 sample's 72nd decision beat is now dropped instead of overwriting that
-sample's last decision word. It is signed off in a whole run but has not yet
-been through a release run.
+sample's last decision word. From release 5.0 on, the chip's database is
+`imm_spare` in its base layers and `imm_metal_eco2` in its metal layers,
+for both grades.
 
 ![Shrunk revision, routed (run 013, release 1.2): the 24 macros and the logic
 between them; the base, 16.848 um wider, is in
@@ -38,19 +37,19 @@ in their own sections), its ports and registers in `doc/interface.rst`, the
 review of the plan in `doc/design_review.rst`, and what the chip must do around
 the block in the integration notes, `doc/integration.rst`.
 
-## Status: release 4.0; `imm_metal_eco2` signed off in a whole run, not yet released
+## Status: release 5.0, all seven revisions signed off
 
 The figures in this README come from the runs they name; those of
-`imm_metal_eco2` from run 025, on the layout of commit daed91c, which a
-clean clone of 9c76897 rebuilt to the same final DEF.
+`imm_metal_eco2` from run 025, on the layout of commit daed91c, which the
+release run of 6eb6b0f (run 027) rebuilt to the same final DEF and judged
+at the release bars.
 
-Release 4.0 is commit 9f9cafb: the sources, patches, scripts, views,
+Release 5.0 is commit 6eb6b0f: the sources, patches, scripts, views,
 configurations, pending list and recorded figures that its release run
-read. From release 4.0 on, the chip's database is `imm_spare` in its base
-layers and `imm_metal_eco1` in its metal layers. Later commits add the
-CI schedule, the source-date fix, revision `imm_metal_eco2`, the four-state
-reset check on every revision's RTL, the reference model's same-cycle rule,
-the documents' corrections and the sign-off schedule of `make signoff`.
+read. From release 5.0 on, the chip's database is `imm_spare` in its base
+layers and `imm_metal_eco2` in its metal layers. Later commits add records
+and documents only. Release 4.0 (9f9cafb, run 024) had `imm_metal_eco1`'s
+metal layers.
 
 **The capture fault and its mend.** In `imm`, `imm_shrink`,
 `imm_shrink_eco1`, `imm_1g1`, `imm_spare` and `imm_metal_eco1` a due LLR
@@ -60,36 +59,30 @@ buffer one cycle later and wins, so decision word 35 is lost and a clean
 pass can count as a miscorrection (design review X1). Only
 `imm_metal_eco2` carries the mend: that start is dropped and counted in
 `DROPS` (`eco/last_decision`, run 025). Its bench test `last_decision`
-fails on `imm_metal_eco1`'s RTL and passes on the mended RTL.
+fails on `imm_metal_eco1`'s RTL and passes on the mended RTL. The chip's
+database has the mend from release 5.0 on; release 4.0 has the fault.
 
 `imm_metal_eco2` (`make metal_eco2`, run 025) is `imm_metal_eco1` with 20
 more spare cells and the data pins of the 5 registers whose next state the
 mend alters rewired, and 39 nets routed with every other wire held. Its
-whole sign-off run with `--record` gave SIGNOFF PASS (30 passed), its
-timing group passes at the 1.0 GHz limits, and its own checks pass. Its
 figures equal `imm_metal_eco1`'s, and the changed registers keep at least
 +99.5 ps of setup at SS on the sign-off's parasitics. A first build took
 the late-capture term from two late data nets and missed setup by 494 ps;
 the final term is built from four nets of the capture logic that settle
-early. No clean-checkout `make signoff` of the seven levels has run
-whole (run 026 was stopped after two rounds), so release 4.0 remains the
-released database. A whole run at the release bars from a clean build of
-0192bb5, outside `make signoff`, passed (run 026).
+early.
 
-**The six revisions of release 4.0 are signed off.** A `make signoff` from a clean checkout
-of 9f9cafb, with `SIGNOFF_FLAGS=--release`, rebuilt the six layouts to GDS
-with their hand-off views (final DEFs byte-identical to the working
-builds'), and the whole sign-off command at the release bars gave SIGNOFF
-PASS on each: 30 passed on `imm`, 31 on each of the other five. The 1.0 GHz
-timing runs of the three layouts of the 1.1 GHz grade and every level's own
-checks passed in the same target after 4 h 55 min (run 024,
-`runs/024_release_4_0.rst`), except one step that did not run: the
-`imm_metal_eco1` clock report stopped while make read the Makefile, since
-the source-date record (`scripts/keep_dates.py`) was being rewritten by
-another make beside it. The target therefore exited with status 2. That
-step, run alone on the same clean build, passed with the working build's
-report byte for byte, and 98336bf writes the record atomically. Each revision's results
-are in `views/NAME/signoff.rst`, written from its release run.
+**The seven revisions of release 5.0 are signed off.** A `make signoff`
+from a clean checkout of 6eb6b0f, with `SIGNOFF_FLAGS=--release`, rebuilt
+the seven layouts to GDS with their hand-off views (final DEFs
+byte-identical to the working builds'), ran the four-state reset check on
+the four RTLs, and the whole sign-off command at the release bars gave
+SIGNOFF PASS on each: 30 passed on `imm`, 31 on each of the other six, the
+`lock` check among them. The 1.0 GHz timing runs of the four layouts of
+the 1.1 GHz grade and every level's own checks passed in the same target,
+which exited with status 0 after 4 h 58 min (run 027,
+`runs/027_release_5_0.rst`). Each revision's results are in
+`views/NAME/signoff.rst`, written from its release run. Release 4.0
+(9f9cafb, run 024) released the first six revisions with the same layouts.
 
 `imm_spare` (`make spare`, runs 020 and 021) places 115 groups of 13 LVT
 spare cells (1,495 cells, 172.7 um2) into empty sites of `imm_1g1`'s routed
@@ -150,8 +143,14 @@ times both modes.
 
 Closed:
 
-- `imm_metal_eco2` (run 025): SIGNOFF PASS in a whole run with `--record`
-  against the 1.1 GHz grade's limits; `frozen` keeps `imm_metal_eco1`'s
+- Release 5.0 (run 027): the clean-checkout `make signoff` of all seven
+  levels, with `--release`, ended inside one session with exit status 0:
+  SIGNOFF PASS at the release bars on all seven, the four-state reset
+  check on the four RTLs, the four 1.0 GHz timing runs and every level's
+  own checks passed in it.
+- `imm_metal_eco2` (runs 025 and 027): SIGNOFF PASS in a whole run with
+  `--record` against the 1.1 GHz grade's limits, and at the release bars
+  in run 027; `frozen` keeps `imm_metal_eco1`'s
   pins, pin order, outline, base layers and clock tree; the goals hold the
   change's size (nothing added, removed, resized or moved, 39 nets
   rerouted); 0 router violations; the timing group passes at the 1.0 GHz
@@ -166,12 +165,13 @@ Closed:
   `s_axi_bvalid` (run 025).
 - Release 4.0 (run 024): the clean-checkout `make signoff` of all six
   levels, with `--release`, ended inside one session (exit status 2, from
-  the one stopped own-check step below); SIGNOFF PASS at the release bars on
-  all six, and the three 1.0 GHz timing runs and the other own checks passed
+  one own-check step stopped on a half-written source-date record, which
+  passed alone on the same build); SIGNOFF PASS at the release bars on all
+  six, and the three 1.0 GHz timing runs and the other own checks passed
   in it.
 - `imm_spare` and `imm_metal_eco1` (runs 020 to 024): SIGNOFF PASS in whole
   runs with `--record` against the 1.1 GHz grade's limits, and at the
-  release bars in run 024; `frozen` keeps
+  release bars in runs 024 and 027; `frozen` keeps
   `imm_1g1`'s pins, pin order, outline, placement, logic and clock tree with
   only the spares excepted, and `imm_spare`'s pins, pin order, outline, base
   layers and clock tree; the goals hold each change's size (1,380 cells
@@ -185,7 +185,7 @@ Closed:
   seen to fail on broken inputs; the timing group passes at the 1.0 GHz
   limits; views written and committed.
 - Every check of the sign-off command on the first four revisions, at the
-  release bars (runs 019 and 024; the first three also in runs 013 and 015). Shift-mode hold is +23.3, +15.1 and +8.0 ps at SS, TT and FF on
+  release bars (runs 019, 024 and 027; the first three also in runs 013 and 015). Shift-mode hold is +23.3, +15.1 and +8.0 ps at SS, TT and FF on
   both, and the worst slew of the block is 0.2335 ns at SS, on a hold buffer.
 - The 1.1 GHz grade (`imm_1g1`, runs 016 to 019): the bench passes at
   0.909 ns, the workload's power included (116.3 mW at TT, drop 2.68% on
@@ -214,42 +214,26 @@ Closed:
   unchanged from the base. No instance west of the eastern fifth moved,
   changed size or was removed.
 - The hand-off views of all seven revisions (`make handoff`, runs 008, 013,
-  015, 019, 021, 022, 024 and 025): GDS,
+  015, 019, 021, 022, 024, 025 and 027): GDS,
   LEF abstract, Liberty at SS, TT and FF (each model within 0.6 ps of the
   block), netlist, SPEF, SDC and pin plan. The abstracts, models and pin plans
   are committed in `views/imm`, `views/imm_shrink`,
   `views/imm_shrink_eco1`, `views/imm_1g1`, `views/imm_spare`,
   `views/imm_metal_eco1` and `views/imm_metal_eco2`, and the sign-off
-  command holds them to the rebuilt ones (`rebuilt`: 5 of 5 on each).
+  command holds them to the rebuilt ones (`rebuilt`: 5 of 5 on each, run
+  027).
 - The project's own checks pass on all seven revisions, and each was seen to
   fail on a broken input (`make own_check_faults`,
   `make shrink_own_check_faults`, `make eco1_own_check_faults`,
   `make 1g1_own_check_faults`, `make spare_own_check_faults`,
-  `make metal_eco1_own_check_faults`; run 024;
-  `make metal_eco2_own_check_faults`, run 025).
+  `make metal_eco1_own_check_faults`, `make metal_eco2_own_check_faults`;
+  run 027, all seven in the release target).
   New since release 1.1: the scan enable tree's slew held to 0.304 ns at SS on
   the flow's extraction (`make scan_enable_slew`), which failed on the release
   1.1 base (0.329 ns).
 
 Open:
 
-- A clean-checkout `make signoff` of the seven levels, which would sign off
-  `imm_metal_eco2` at the release bars in the target and record its exit
-  status. Run 026 started it from a clean clone of 0192bb5: the builds
-  gave the same seven final DEFs, hand-off and the four-state checks
-  passed, and the whole runs of `imm`, `imm_shrink`, `imm_shrink_eco1`,
-  `imm_1g1` and `imm_spare` gave SIGNOFF PASS at the release bars, with
-  round 1's own checks passing. It was stopped after two rounds, since the
-  1.0 GHz timing runs inside each round projected its end at about 7.5
-  hours. Its `lock` check was not applicable, since the clone stood where
-  the locked files were not found; lock-only runs afterwards passed. The
-  rounds are rescheduled (timing runs and own checks beside the whole runs,
-  about 5 hours expected); the new schedule has not run whole.
-  From the same clean build, a whole run of `imm_metal_eco2` with
-  `--release` gave SIGNOFF PASS (31 passed, `lock` and the record check
-  among them), its 1.0 GHz timing run passed, and the own checks of
-  `imm_1g1`, `imm_spare`, `imm_metal_eco1` and `imm_metal_eco2` passed,
-  all run outside the target.
 - Six survivors of the further mutant draws change nothing that a port or a
   stated rule shows, and stay listed with the reason in run 012 (one of them
   is an equivalent mutant that the command did not prove). The further DRC
@@ -265,9 +249,11 @@ two of its runs to the out-of-memory killer. `make signoff` now runs the
 sign-off command in three rounds: three levels at `SIGNOFF_JOBS` jobs each
 (3 unless set), three more, and the last at `SIGNOFF_LAST_JOBS` (6), with
 the own checks and the four 1.0 GHz timing runs (one job each) beside them
-(integration notes, Sign-off schedule). Three whole runs with three own
-checks peaked at 42.8 GB of 47 (run 024), so nothing heavy runs beside the
-target.
+(integration notes, Sign-off schedule). The whole target took 4 h 58 min
+and its memory in use peaked at 40.3 GB of 47 (run 027), so nothing heavy
+runs beside it. A release clone stands where the sign-off command finds the
+specification's locked files; in run 026 it did not, and `lock` was not
+applicable there.
 
 Known weaknesses, listed with their runs:
 
@@ -398,7 +384,10 @@ same final DEFs, its release runs passed the record check against those
 figures, and its own checks gave the same figures. Those of
 `imm_metal_eco2` come from its whole sign-off run with `--record`, its
 timing run at the 1.0 GHz limits and its own checks in run 025, on the
-layout of commit daed91c; no release run has judged it yet. All runs are in
+layout of commit daed91c. Run 027, the clean-checkout `make signoff` of
+release 5.0, rebuilt all seven layouts to the same final DEFs, its release
+runs passed the record check against the recorded figures, and its own
+checks and 1.0 GHz timing runs gave the same figures. All runs are in
 `runs/runs.csv`.
 
 | target (specification) | base (`imm`) | `imm_shrink` | `imm_shrink_eco1` | `imm_1g1` (1.1 GHz grade) | `imm_spare` | `imm_metal_eco1` | `imm_metal_eco2` | source |
@@ -520,10 +509,12 @@ nearest free spares, the rewiring and the held route.
 `metal_eco2_scan_enable_slew` and `metal_eco2_own_check_faults` are as for
 `imm_metal_eco1`. CI runs `bench_metal_eco2` and `early_metal_eco2`.
 
-`make signoff` builds all seven levels and runs `xcheck_all`, then runs the
-sign-off command in rounds of three, two and two levels (`SIGNOFF_JOBS`
-jobs each, 3 unless set), each round's own checks beside the next round, as
-`doc/integration.rst` (Sign-off schedule) describes.
+`make signoff` builds all seven levels, writes their views and runs
+`xcheck_all`, then runs the sign-off command in rounds of three, three and
+one level (`SIGNOFF_JOBS` jobs each, 3 unless set, and `SIGNOFF_LAST_JOBS`,
+6, for the last), with the own checks and the 1.0 GHz timing runs
+(`signoff_NAME_at_1g0`, `SIGNOFF_TIMING_JOBS` jobs each, 1 unless set)
+beside them, as `doc/integration.rst` (Sign-off schedule) describes.
 
 ## Tools
 
